@@ -1,0 +1,142 @@
+========================
+Romansh-EQ design review
+========================
+
+Before any design work the plan was checked against the requirements by working
+concrete cases through it step by step. The cases covered ordinary operation, limits,
+errors and mode changes, and the budgets were recomputed, with one more general pass at
+the end. Only faults that could be shown with a failing
+case were kept. The plan was fixed for each of them before the RTL was written. A second
+review of the fixed plan found two more cases (R2-1 and R2-2). The runs named below are
+the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At power-up with ``adc_valid`` low the in-flight tracker closes all twelve tile
+       root gates, so the tiles never see their reset and the first word meets stale
+       valid bits and counters.
+     - serious
+     - Each root gate is forced open while the compute reset is asserted and for 2
+       cycles after, reset control flops never sit behind a stage gate, and the minimum
+       reset length covers the synchronizer, the reset register and one edge under
+       reset.
+     - reset_compute, reset_both, the four-state reset simulation
+   * - DR-2
+     - A compute reset after the ``clk`` half has acknowledged clears the acknowledge and
+       the read data, so ``cfg_ack`` pulses with cleared data, and after a short reset the
+       port answers the next transfer with the previous one's acknowledge.
+     - serious
+     - The ``clk`` half of the handshake is reset by ``cfg_rst_n`` synchronized into
+       ``clk``, and ``rst_n`` only stops a new access from starting.
+     - reset_compute
+   * - DR-3
+     - The wrap register has no reset, so lanes 0 to 6 of the first word after a reset
+       read power-up history, and their decisions and gradients differ from start to
+       start.
+     - serious
+     - The wrap register resets to zero and the model starts from zero history.
+     - reset_compute, reset_both
+   * - DR-4
+     - Zeroing the low nibble truncates toward minus infinity, so a far group of
+       {+3, -2, -1} runs as {0, -16, -16} and every step down ends in a violation.
+     - serious
+     - At 4-bit the high segment takes the coefficient rounded half up to a multiple of
+       16, saturated at +7, and the low segment is zero.
+     - partial
+   * - DR-5
+     - Updates from words loaded before a step arrive after it and are charged to the
+       new level, so with a tail limit of 2 they trigger a second step up at another
+       level, the swing count restarts and the hold never starts.
+     - serious
+     - Every update carries the level of its word, and only updates at the current
+       level count.
+     - controller
+   * - DR-6
+     - A tap converged at +5 is used as 0 at 4-bit, sign-sign LMS walks its byte toward
+       16, and stepping up restores a worse coefficient than the 4-bit one.
+     - serious
+     - A tap's integrator is frozen while its group is at 4-bit.
+     - precision
+   * - DR-7
+     - After manual all-4-bit operation the controller returns to automatic mode at
+       L = 0 with no record of the lowered groups, so a violation raises nothing and the
+       lane stays at 4-bit.
+     - serious
+     - Manual mode freezes the controller, and leaving it restarts at L = 0 with every
+       group at 8-bit and all counts and the hold cleared.
+     - manual
+   * - DR-8
+     - With ``adc_valid`` low there are no updates, so intervals counted in cycles lower
+       every eligible group during idle and traffic resumes degraded.
+     - minor
+     - The interval counts updates at the current level.
+     - idle
+   * - DR-9
+     - With slots tied to cycle parity and valid words only between slots, no update
+       ever happens and the controller sees no violation.
+     - minor
+     - An update starts on a valid word whenever none started in the previous cycle.
+     - gaps
+   * - DR-10
+     - A forwarded link hop with a register next to both tile pins adds a cycle a hop,
+       13 cycles with 10 taps.
+     - minor
+     - The forwarded link leaves straight from the link register and crosses the tile.
+     - placed timing of the link paths, workload (latency figure)
+   * - DR-11
+     - The 16-operand sum with its carry-propagate add takes 776 to 922 ps before OCV
+       and does not fit one stage at LVT.
+     - minor
+     - Products are resolved at stage 4, the sum is reduced to carry-save form with the
+       rounding constant at stage 5 and resolved at stage 6. SLVT is planned for the
+       tree if placement needs it.
+     - placed SS timing of stages 4 to 6
+   * - DR-12
+     - The first IR-drop split left the top short. A tile on its own M6 straps drops
+       about 0.2%, while the top at about 1.6 W/mm2 drops about 2.7% with one source
+       point per bump.
+     - minor
+     - 0.5% for the tile and 2.5% for the top, with each bump modelled as points over its
+       pad.
+     - ir at both levels
+   * - DR-13
+     - A tile abstract with the strap layer as a solid M6 blockage forces about 400
+       horizontal top nets through the row channel.
+     - minor
+     - The tile abstract shows the M6 straps as drawn.
+     - top global-route congestion
+   * - DR-14
+     - With case analysis on ``scan_en`` in the flow, OpenSTA passes no clock through a
+       gate whose test enable is 1, so shift hold on gated flops is never repaired.
+     - minor
+     - The flow's SDC leaves ``scan_en`` free, and only sign-off's modes set it.
+     - shift-mode hold in sign-off
+   * - DR-15
+     - Ordering step-down by magnitude was questioned, because with truncation the loss
+       of a tap is its low nibble and not its magnitude.
+     - minor
+     - No change. With the rounding of DR-4 the loss is at most 8 LSB and at most the
+       magnitude for small taps, so ordering by magnitude, as required, stands.
+     - controller
+   * - R2-1
+     - A reset of one domain during a started register access can hang the port or
+       acknowledge the wrong access.
+     - serious
+     - The ``clk`` half keeps an unfinished access and issues it again after a compute
+       reset, and the synchronized ``cfg_rst_n`` cancels any pending access.
+     - reset_compute, reset_cfg
+   * - R2-2
+     - Violations at alternating levels restart the single swing count, so the hold
+       never starts.
+     - serious
+     - One swing count per level 1 to 3 that violations at other levels do not clear,
+       no count at L = 0, and a level's count cleared when its hold starts.
+     - controller

@@ -1,0 +1,29 @@
+include = "signoff/eq_tile.limits.toml"
+design = "designs/eq_tile.json"
+patience = 4
+
+[files]
+synth = "build/eq_tile/1_synth.v"
+odb = "build/eq_tile/6_final.odb"
+gds = "build/eq_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"

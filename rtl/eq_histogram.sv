@@ -1,0 +1,179 @@
+// Error histograms, one SRAM per PAM4 level, and their slot schedule.
+// A valid word gets a slot at stage 10 unless the word before it at that stage had one,
+// and it picks lane r of a rotating index. At stage 13 the op register starts either a
+// waiting register-port access or the slot's update, never in two adjacent cycles. An
+// update reads its bin in the next cycle and writes the count plus one in the cycle after.
+
+module eq_histogram
+  import eq_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [12:0]           valid,
+  input  logic [GROUPS-1:0]     flags,
+
+  // pick
+  output logic [1:0]            pick_lane,
+  input  logic [BIN_WIDTH-1:0]  pick_error [TILES],
+  input  logic [1:0]            pick_level [TILES],
+
+  // register-port access
+  input  logic                  hist_request,
+  input  logic [9:0]            hist_addr,
+  input  logic                  hist_we,
+  input  logic [31:0]           hist_wdata,
+  output logic                  hist_done,
+  output logic [31:0]           hist_rdata,
+
+  // started update for the controller
+  output logic                  update_valid,
+  output logic [1:0]            update_level,
+  output logic [BIN_WIDTH-1:0]  update_magnitude,
+  output logic [31:0]           update_count
+);
+
+  localparam int TILE_INDEX_WIDTH = $clog2(TILES);
+
+  logic [1:0] word_level [1:12];
+  logic [12:10] slot;
+  logic slot_new;
+  logic [TILE_INDEX_WIDTH-1:0] next_tile;
+  logic [1:0] next_lane;
+  logic [TILE_INDEX_WIDTH-1:0] pick_tile [10:12];
+  logic [BIN_WIDTH-1:0] picked_error;
+  logic [1:0] picked_level;
+
+  logic start_access;
+  logic start_update;
+  logic op_start;
+  logic op_second;
+  logic op_update;
+  logic op_write;
+  logic [1:0] op_ram;
+  logic [BIN_WIDTH-1:0] op_addr;
+  logic [1:0] op_level;
+  logic signed [BIN_WIDTH-1:0] op_error;
+
+  logic [PAM_LEVELS-1:0] ram_enable;
+  logic [PAM_LEVELS-1:0] ram_write;
+  logic [HIST_WIDTH-1:0] ram_wdata [PAM_LEVELS];
+  logic [HIST_WIDTH-1:0] ram_rdata [PAM_LEVELS];
+
+  // word level, the flags the word was given at stage 1
+  always_ff @(posedge clk) begin
+    if (valid[0]) begin
+      word_level[1] <= 2'($countones(flags));
+    end
+    for (int s = 2; s <= 12; s++) begin
+      if (valid[s-1]) begin
+        word_level[s] <= word_level[s-1];
+      end
+    end
+  end
+
+  // slot rule and pick index
+  assign slot_new = valid[9] && !slot[10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+      next_tile <= '0;
+      next_lane <= '0;
+    end else begin
+      slot <= {slot[11:10], slot_new};
+      if (slot_new) begin
+        next_lane <= next_lane + 2'd1;
+        if (next_lane == 2'd3) begin
+          next_tile <= (next_tile == TILE_INDEX_WIDTH'(TILES - 1)) ? '0 : next_tile + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_new) begin
+      pick_lane <= next_lane;
+      pick_tile[10] <= next_tile;
+    end
+    if (slot[10]) begin
+      pick_tile[11] <= pick_tile[10];
+    end
+    if (slot[11]) begin
+      pick_tile[12] <= pick_tile[11];
+    end
+  end
+
+  always_comb begin
+    picked_error = '0;
+    picked_level = '0;
+    for (int i = 0; i < TILES; i++) begin
+      if (pick_tile[12] == TILE_INDEX_WIDTH'(i)) begin
+        picked_error = pick_error[i];
+        picked_level = pick_level[i];
+      end
+    end
+  end
+
+  // stage 13 op start, an access takes the slot and the update is lost
+  assign start_access = hist_request && !op_start && !(op_second && !op_update);
+  assign start_update = slot[12] && !op_start && !start_access;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_start <= 1'b0;
+      op_second <= 1'b0;
+      update_count <= '0;
+    end else begin
+      op_start <= start_access || start_update;
+      op_second <= op_start;
+      if (start_update) begin
+        update_count <= update_count + 32'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_access) begin
+      op_update <= 1'b0;
+      op_write <= hist_we;
+      op_ram <= hist_addr[9:8];
+      op_addr <= hist_addr[7:0];
+    end else if (start_update) begin
+      op_update <= 1'b1;
+      op_ram <= picked_level;
+      op_addr <= picked_error ^ 8'h80;
+      op_level <= word_level[12];
+    end
+  end
+
+  // SRAMs, read in the first cycle of an op and update write in the second
+  always_comb begin
+    for (int r = 0; r < PAM_LEVELS; r++) begin
+      ram_enable[r] = (op_start || (op_second && op_update)) && op_ram == 2'(r);
+      ram_write[r] = (op_start && !op_update && op_write) || (op_second && op_update);
+      ram_wdata[r] = op_update ? ((&ram_rdata[r]) ? ram_rdata[r] : ram_rdata[r] + 32'd1) : hist_wdata;
+    end
+  end
+
+  for (genvar r = 0; r < PAM_LEVELS; r++) begin : g_ram
+    eq_histogram_ram u_ram (
+      .clk          (clk),
+      .enable       (ram_enable[r]),
+      .write_enable (ram_write[r]),
+      .address      (op_addr),
+      .write_data   (ram_wdata[r]),
+      .read_data    (ram_rdata[r])
+    );
+  end
+
+  // register-port completion, a write in the first cycle and a read in the second
+  assign hist_done = (op_start && !op_update && op_write) || (op_second && !op_update && !op_write);
+  assign hist_rdata = ram_rdata[op_ram];
+
+  // started update
+  assign op_error = signed'(op_addr ^ 8'h80);
+  assign update_valid = op_start && op_update;
+  assign update_level = op_level;
+  assign update_magnitude = op_error[BIN_WIDTH-1] ? BIN_WIDTH'(-op_error) : BIN_WIDTH'(op_error);
+
+endmodule

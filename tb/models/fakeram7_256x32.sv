@@ -1,0 +1,24 @@
+// Histogram SRAM model for simulation, read before write
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model arithmetic and timing."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import eq_model as eq
+
+failures = []
+checks = 0
+
+
+def check(condition, text):
+    global checks
+    checks += 1
+    if not condition:
+        failures.append(text)
+
+
+class Random:
+    def __init__(self, seed):
+        self.state = seed
+
+    def below(self, count):
+        self.state = (self.state * 6364136223846793005 + 1442695040888963407) % (1 << 64)
+        return (self.state >> 33) % count
+
+
+def test_reduced_coefficient():
+    examples = {-1: 0, -2: 0, -8: 0, -9: -16, 7: 0, 8: 16, 127: 112, -128: -128,
+                120: 112, 119: 112, 103: 96, 104: 112, 0: 0, 23: 16, 24: 32, -15: -16}
+    for value, reduced in examples.items():
+        check(eq.reduced_coefficient(value) == reduced,
+              "reduced coefficient of %d is %d" % (value, eq.reduced_coefficient(value)))
+
+    # only the taps of a lowered group change, the main tap never
+    used = eq.word_coefficients([-1, -2, 127, 7, 8, -8, 127, -9], 0b111)
+    check(used == [0, 0, 127, 0, 16, 0, 112, -16], "word coefficients at level 3: %s" % used)
+    used = eq.word_coefficients([-1, -2, 127, 7, 8, -8, 127, -9], 0b001)
+    check(used == [-1, 0, 127, 0, 8, -8, 127, -9], "word coefficients, group 0 only: %s" % used)
+
+
+def test_segments():
+    for x in range(eq.SAMPLE_MIN, eq.SAMPLE_MAX + 1):
+        for c in range(-128, 128):
+            if eq.segment_product(x, c) != x * c:
+                check(False, "segment product %d * %d" % (x, c))
+                return
+    check(True, "segment products")
+
+
+def test_rounding():
+    examples = {0: 0, 15: 0, 16: 1, 47: 1, 48: 2, -16: 0, -17: -1, -48: -1, -49: -2,
+                8175: 255, 8176: 255, 8177: 255, 200000: 255,
+                -8192: -256, -8208: -256, -8209: -256, -200000: -256}
+    for total, y in examples.items():
+        check(eq.round_output(total) == y,
+              "rounding of %d gives %d" % (total, eq.round_output(total)))
+
+    # the 18-bit sum never overflows
+    worst = eq.FFE_TAPS * 128 * 64
+    check(worst < (1 << 17), "FFE sum fits 18 bits")
+
+
+def test_slicer():
+    unit = 20
+    for dfe, previous, y, decision in ((0, 0, -41, 0), (0, 0, -40, 1), (0, 0, -1, 1), (0, 0, 0, 2),
+                                       (0, 0, 39, 2), (0, 0, 40, 3), (5, 3, 14, 1), (5, 3, 15, 2),
+                                       (-7, 0, -20, 0), (-7, 0, -19, 1)):
+        check(eq.slicer(y, previous, dfe, unit) == decision,
+              "slicer y %d b %d p %d" % (y, dfe, previous))
+
+
+def test_map_composition():
+    # two tiles worked by hand, b = 4 and A = 20
+    mapping, candidates = eq.tile_map([25, -3, 61, -20], 4, 20)
+    check(candidates[0] == [2, 1, 3, 1] and mapping == [1, 1, 1, 1],
+          "tile map example: %s %s" % (mapping, candidates))
+    check(eq.prefix_maps([[1, 2, 3, 0], [3, 3, 0, 1]]) ==
+          [[0, 1, 2, 3], [1, 2, 3, 0], [3, 0, 1, 3]], "prefix maps example")
+
+    # the composed maps must equal the plain DFE chain
+    random = Random(7)
+    for _ in range(300):
+        outputs = [random.below(512) - 256 for _ in range(eq.LANES)]
+        dfe = random.below(40) - 20
+        unit = random.below(60)
+        state = random.below(4)
+        maps = []
+        candidates = []
+        for tile in range(eq.TILES):
+            mapping, sets = eq.tile_map(outputs[4 * tile:4 * tile + 4], dfe, unit)
+            maps.append(mapping)
+            candidates.append(sets)
+        decisions, incoming, final = eq.resolve(maps, candidates, state)
+        sequential = eq.dfe_decisions(outputs, dfe, unit, state)
+        if decisions != sequential or final != sequential[-1]:
+            check(False, "map composition differs from the DFE chain")
+            return
+    check(True, "map composition")
+
+
+def test_gradients():
+    # tile 0 of the example above, alternating samples +1, -1
+    outputs = [25, -3, 61, -20]
+    window = [1 if i % 2 == 0 else -1 for i in range(eq.HISTORY + 4)]
+    decisions = [2, 1, 3, 1]
+    errors, previous = eq.lane_errors(outputs, decisions, [0], 4, 20)
+    check(errors == [17, 13, 5, -12] and previous == [0, 2, 1, 3],
+          "slicer errors %s" % errors)
+    terms = eq.tile_gradients(window, errors, previous, 0)
+    check(terms == [2, -2, 2, -2, 2, -2, 2, -2, -2], "gradient terms %s" % terms)
+
+    # sgn(0) is +1, so a zero sample counts as positive
+    terms = eq.tile_gradients([0] * (eq.HISTORY + 4), [0, 0, 0, -1], [0, 0, 0, 0], 0)
+    check(terms == [-2] * eq.FFE_TAPS + [-2], "zero signs %s" % terms)
+
+
+def feed(model, words, random, pattern=(1,)):
+    outputs = []
+    for index in range(words):
+        valid = pattern[index % len(pattern)]
+        samples = [random.below(128) - 64 for _ in range(eq.LANES)]
+        outputs.append(model.clock(valid, samples))
+    return outputs
+
+
+def test_timing():
+    random = Random(11)
+
+    # decisions leave 10 cycles after the sample register
+    model = eq.EqModel()
+    model.hold_reset(8)
+    model.clock(0)
+    model.clock(0)
+    outputs = feed(model, 1, random) + [model.clock(0) for _ in range(12)]
+    valid = [index for index, (dec_valid, _) in enumerate(outputs) if dec_valid]
+    check(valid == [10], "latency: dec_valid at %s" % valid)
+
+    # the first two words after a reset are dropped
+    model = eq.EqModel()
+    model.hold_reset(8)
+    feed(model, 40, random)
+    check(model.words == 38, "words accepted after reset: %d" % model.words)
+
+    # slots every other word, and every word with one-word gaps
+    for pattern, expected in (((1,), 50), ((1, 0), 100), ((1, 1, 0), 100)):
+        model = eq.EqModel()
+        model.hold_reset(8)
+        model.clock(0)
+        model.clock(0)
+        feed(model, 100 * len(pattern), random, pattern)
+        feed(model, 30, random, (0,))
+        check(model.update_count == expected,
+              "updates with pattern %s: %d" % (pattern, model.update_count))
+
+    # word t's update is first used by the word 14 cycles later
+    model = eq.EqModel()
+    model.hold_reset(8)
+    model.clock(0)
+    model.clock(0)
+    model.write_register(eq.ADDRESS_CONTROL, 1)
+    model.write_register(eq.ADDRESS_STEP, 7)
+    seen = []
+    for _ in range(20):
+        feed(model, 1, random)
+        seen.append(model.pipeline[1].coefficients if model.pipeline[1] else None)
+    first = next(index for index, value in enumerate(seen)
+                 if value is not None and value != seen[1])
+    check(first == 15, "LMS loop: first changed coefficients at word %d" % (first - 1))
+
+
+def test_controller():
+    model = eq.EqModel()
+    model.write_register(eq.ADDRESS_CONTROL, 0b010)
+    model.write_register(eq.ADDRESS_INTERVAL, 2)
+    model.write_register(eq.ADDRESS_TAIL, 2)
+    model.write_register(eq.ADDRESS_MARGIN, 10)
+    model.write_register(eq.ADDRESS_SWING, 1)
+    model.write_register(eq.ADDRESS_HOLD, 5)
+    model.integrators = [2 << 12, 20 << 12, 64 << 12, 3 << 12, -5 << 12, 1 << 12, 0, -1 << 12]
+    update = eq.SramOp("update", 0, 128, level=0, magnitude=0)
+
+    # two clean updates step down the far group (largest magnitude 1)
+    model.step_controller(update, model.flags)
+    model.step_controller(update, model.flags)
+    check(model.flags == 4 and model.stack == [2], "first step down")
+
+    # an update from the old level does not count
+    model.step_controller(eq.SramOp("update", 0, 0, level=0, magnitude=128), model.flags)
+    check(model.tail == 0, "stale update counted")
+
+    # two heavy tails at level 1 step up, swing reaches 1 and the hold starts
+    heavy = eq.SramOp("update", 0, 0, level=1, magnitude=10)
+    model.step_controller(heavy, model.flags)
+    model.step_controller(heavy, model.flags)
+    check(model.flags == 0 and model.hold == 5 and model.swings[1] == 0, "violation and hold")
+
+    # group 0 has a tap of 20, above the limit of 16, so only group 1 follows once the hold ends
+    for _ in range(5):
+        model.step_controller(None, model.flags)
+    model.step_controller(update, model.flags)
+    model.step_controller(update, model.flags)
+    check(model.flags == 4, "step after hold")
+    flagged = eq.SramOp("update", 0, 128, level=1, magnitude=0)
+    model.step_controller(flagged, model.flags)
+    model.step_controller(flagged, model.flags)
+    check(model.flags == 6 and model.stack == [2, 1], "second step down")
+    model.step_controller(eq.SramOp("update", 0, 128, level=2, magnitude=0), model.flags)
+    model.step_controller(eq.SramOp("update", 0, 128, level=2, magnitude=0), model.flags)
+    check(model.flags == 6, "group 0 stepped down above the magnitude limit")
+
+    # leaving manual mode clears everything
+    model.write_register(eq.ADDRESS_CONTROL, 0b1110110)
+    check(model.flags == 7, "manual flags")
+    model.write_register(eq.ADDRESS_CONTROL, 0b010)
+    check(model.flags == 0 and model.stack == [] and model.hold == 0, "manual off")
+
+
+def main():
+    for test in (test_reduced_coefficient, test_segments, test_rounding, test_slicer,
+                 test_map_composition, test_gradients, test_timing, test_controller):
+        test()
+    for text in failures:
+        print("FAIL", text)
+    print("model checks: %d run, %d failed" % (checks, len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -272,6 +272,10 @@ module romansh_eq_tb;
     acknowledged = cfg_ack;
     ack_time = $realtime;
     rdata = cfg_rdata;
+
+    // A slow master keeps the request up a few cycles past the acknowledge, which must stay high.
+    if (acknowledged)
+      repeat (requests % 4) @(negedge cfg_clk);
     cfg_req = 1'b0;
     if (!acknowledged) begin
       mismatch($sformatf("no cfg_ack within %0d cfg_clk cycles for the %s of %03h",

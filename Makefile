@@ -11,3 +11,4 @@ all: bench-run
 -include tb/bench.mk
 -include model/model.mk
 -include signoff/signoff.mk
+-include tests/checks/checks.mk

@@ -1,0 +1,72 @@
+# Project checks outside sign-off, included from the top Makefile
+
+CHECKS_BUILD := build/checks
+CHECK_TILE_NETLIST ?= build/eq_tile/4_place.v
+CHECK_TOP_NETLIST ?= build/romansh_eq/4_place.v
+XCHECK_NETLISTS ?= $(CHECK_TILE_NETLIST)
+
+.PHONY: checks checks-bad
+.PHONY: reset-xcheck reset-xcheck-netlist reset-xcheck-bad
+.PHONY: check-targets check-targets-tile check-targets-top check-targets-bad
+.PHONY: gating-share gating-share-tile gating-share-bad vt-share vt-share-tile vt-share-bad
+
+checks: reset-xcheck check-targets gating-share vt-share
+
+# Each bad-input target passes only when its check fails on the input kept in tests/cases.
+checks-bad: reset-xcheck-bad check-targets-bad gating-share-bad vt-share-bad
+
+# four-state reset
+reset-xcheck:
+	@tests/checks/reset_xcheck.sh
+
+# The tile netlist runs inside the RTL top, and the top's netlist can be added once it exists.
+reset-xcheck-netlist:
+	@tests/checks/reset_xcheck.sh --build $(CHECKS_BUILD)/reset_xcheck_netlist \
+	  $(foreach netlist,$(XCHECK_NETLISTS),--netlist $(netlist))
+
+reset-xcheck-bad:
+	@tests/checks/expect_fail.sh reset-xcheck-bad "unknown control outputs" \
+	  tests/checks/reset_xcheck.sh --build $(CHECKS_BUILD)/reset_xcheck_bad \
+	  --sed tests/cases/reset_xcheck/valid_without_reset.sed
+
+# floorplan and scan targets
+check-targets:
+	@tests/checks/check_targets.sh
+
+check-targets-tile:
+	@tests/checks/check_targets.sh --level eq_tile
+
+check-targets-top:
+	@tests/checks/check_targets.sh --level romansh_eq
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_BUILD)/check_targets_bad
+	@rm -f $(CHECKS_BUILD)/check_targets_bad/4_place.odb
+	@MOVE_PIN_IN=build/eq_tile/4_place.odb MOVE_PIN_OUT=$(CHECKS_BUILD)/check_targets_bad/4_place.odb \
+	  openroad -threads 1 -no_splash -exit tests/cases/check_targets/move_pin.tcl \
+	  > $(CHECKS_BUILD)/check_targets_bad/move_pin.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/check_targets_bad/move_pin.log; echo "FAIL check-targets-bad: no bad database"; exit 1; }
+	@tests/checks/expect_fail.sh check-targets-bad "pin_sides" \
+	  tests/checks/check_targets.sh --level eq_tile --placed $(CHECKS_BUILD)/check_targets_bad/4_place.odb \
+	  --floorplan build/eq_tile/2_floorplan.odb
+
+# clock gating and Vt mix, the whole block through the top's netlist
+gating-share:
+	@tests/checks/cell_share.py gating --top romansh_eq $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+
+gating-share-tile:
+	@tests/checks/cell_share.py gating --top eq_tile $(CHECK_TILE_NETLIST)
+
+gating-share-bad:
+	@tests/checks/expect_fail.sh gating-share-bad "of flops gated" \
+	  tests/checks/cell_share.py gating --top misses_targets tests/cases/cell_share/misses_targets.v
+
+vt-share:
+	@tests/checks/cell_share.py vt --top romansh_eq $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+
+vt-share-tile:
+	@tests/checks/cell_share.py vt --top eq_tile $(CHECK_TILE_NETLIST)
+
+vt-share-bad:
+	@tests/checks/expect_fail.sh vt-share-bad "are SLVT" \
+	  tests/checks/cell_share.py vt --top misses_targets tests/cases/cell_share/misses_targets.v

@@ -1,19 +1,44 @@
 """Bit-exact and cycle-exact reference model of Romansh-EQ."""
 
-from collections import deque
+import os
+import re
+from collections import deque, namedtuple
+
+PACKAGE_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "eq_pkg.sv")
+
+
+def package_constants(path=PACKAGE_PATH):
+    """Integer localparams of the package that are plain arithmetic."""
+    with open(path) as handle:
+        found = re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([\w\s()+*/-]+);", handle.read())
+    values = {}
+    for name, expression in found:
+        expression = re.sub(r"[A-Za-z_]\w*", lambda match: str(values[match.group()]), expression)
+        values[name] = eval(expression.replace("/", "//"), {"__builtins__": {}})
+    return values
+
+
+PACKAGE = package_constants()
 
 # sizes
-TILES = 12
-TILE_LANES = 4
+TILES = PACKAGE["TILES"]
+TILE_LANES = PACKAGE["TILE_LANES"]
 LANES = TILES * TILE_LANES
-FFE_TAPS = 8
-CURSOR = 2
+FFE_TAPS = PACKAGE["FFE_TAPS"]
+CURSOR = PACKAGE["CURSOR"]
 HISTORY = FFE_TAPS - 1
-GROUPS = 3
+GROUPS = PACKAGE["GROUPS"]
 NO_GROUP = GROUPS
-PAM_LEVELS = 4
-HIST_DEPTH = 256
-STAGES = 16
+PAM_LEVELS = PACKAGE["PAM_LEVELS"]
+HIST_DEPTH = PACKAGE["HIST_DEPTH"]
+
+# link hops and stage shift
+LINK_HOPS = (FFE_TAPS + 2) // 4
+STAGE_SHIFT = LINK_HOPS - 2
+STAGES = 16 + STAGE_SHIFT
+LATENCY = 10 + STAGE_SHIFT
+if (PACKAGE.get("LINK_HOPS"), PACKAGE.get("STAGE_SHIFT")) != (LINK_HOPS, STAGE_SHIFT):
+    raise ImportError("eq_pkg link hops differ from the model's")
 
 # number formats
 SAMPLE_MIN, SAMPLE_MAX = -64, 63
@@ -93,14 +118,14 @@ def reduced_coefficient(value):
     return 16 * clamp((value + 8) >> 4, -8, 7)
 
 
+def lowered(tap, flags):
+    group = tap_group(tap)
+    return group != NO_GROUP and (flags >> group) & 1
+
+
 def word_coefficients(coefficients, flags):
-    used = []
-    for k, value in enumerate(coefficients):
-        group = tap_group(k)
-        if group != NO_GROUP and (flags >> group) & 1:
-            value = reduced_coefficient(value)
-        used.append(value)
-    return used
+    return [reduced_coefficient(value) if lowered(k, flags) else value
+            for k, value in enumerate(coefficients)]
 
 
 def segment_product(sample, value):
@@ -115,8 +140,7 @@ def round_output(total):
 
 def ffe_sums(window, used):
     """Full-width FFE sums of the lanes; window[HISTORY + j - k] is x[n - k]."""
-    reversed_taps = used[::-1]
-    return [sum(value * x for value, x in zip(reversed_taps, window[j:j + FFE_TAPS]))
+    return [sum(value * x for value, x in zip(used[::-1], window[j:j + FFE_TAPS]))
             for j in range(len(window) - HISTORY)]
 
 
@@ -139,17 +163,8 @@ def slicer_error(y, previous, decision, dfe, unit):
 
 def tile_map(outputs, dfe, unit):
     """Map and candidate sets of one tile from its four lane outputs."""
-    candidates = []
-    mapping = []
-    for state in range(PAM_LEVELS):
-        previous = state
-        decisions = []
-        for y in outputs:
-            previous = slicer(y, previous, dfe, unit)
-            decisions.append(previous)
-        candidates.append(decisions)
-        mapping.append(previous)
-    return mapping, candidates
+    candidates = [dfe_decisions(outputs, dfe, unit, state) for state in range(PAM_LEVELS)]
+    return [decisions[-1] for decisions in candidates], candidates
 
 
 def prefix_maps(maps):
@@ -163,20 +178,15 @@ def prefix_maps(maps):
 def resolve(maps, candidates, state):
     prefixes = prefix_maps(maps)
     incoming = [prefixes[i][state] for i in range(len(maps))]
-    decisions = []
-    for i, s in enumerate(incoming):
-        decisions.extend(candidates[i][s])
+    decisions = [d for i, s in enumerate(incoming) for d in candidates[i][s]]
     return decisions, incoming, prefixes[-1][state]
 
 
 def lane_errors(outputs, decisions, incoming, dfe, unit):
-    errors = []
-    previous_all = []
-    for n, y in enumerate(outputs):
-        previous = incoming[n // TILE_LANES] if n % TILE_LANES == 0 else decisions[n - 1]
-        previous_all.append(previous)
-        errors.append(slicer_error(y, previous, decisions[n], dfe, unit))
-    return errors, previous_all
+    previous = [incoming[n // TILE_LANES] if n % TILE_LANES == 0 else decisions[n - 1]
+                for n in range(len(outputs))]
+    errors = [slicer_error(y, p, d, dfe, unit) for y, p, d in zip(outputs, previous, decisions)]
+    return errors, previous
 
 
 def tile_gradients(window, errors, previous, tile):
@@ -196,7 +206,7 @@ def clipped_error(error):
 
 
 def dfe_decisions(outputs, dfe, unit, state):
-    """Plain sequential DFE, used to check the map composition."""
+    """Plain sequential DFE from the given previous decision."""
     decisions = []
     for y in outputs:
         state = slicer(y, state, dfe, unit)
@@ -206,18 +216,8 @@ def dfe_decisions(outputs, dfe, unit, state):
 
 # encodings of the vector files
 
-def pack_samples(samples):
-    value = 0
-    for j, x in enumerate(samples):
-        value |= (x & 0x7F) << (7 * j)
-    return value
-
-
-def pack_decisions(decisions):
-    value = 0
-    for j, d in enumerate(decisions):
-        value |= d << (2 * j)
-    return value
+def pack(values, width):
+    return sum((value & ((1 << width) - 1)) << (width * j) for j, value in enumerate(values))
 
 
 # cycle model
@@ -237,16 +237,7 @@ class Access:
         self.result = None
 
 
-class SramOp:
-    __slots__ = ("kind", "histogram", "bin", "level", "magnitude", "access")
-
-    def __init__(self, kind, histogram, bin, level=0, magnitude=0, access=None):
-        self.kind = kind
-        self.histogram = histogram
-        self.bin = bin
-        self.level = level
-        self.magnitude = magnitude
-        self.access = access
+SramOp = namedtuple("SramOp", "kind histogram bin level magnitude access", defaults=(0, 0, None))
 
 
 class EqModel:
@@ -268,20 +259,14 @@ class EqModel:
         self.integrators[CURSOR] = CURSOR_RESET
         self.dfe_integrator = 0
 
-        # controller
-        self.flags = 0
-        self.stack = []
-        self.interval = 0
-        self.tail = 0
-        self.swings = [0] * (GROUPS + 1)
-        self.hold = 0
+        self.clear_controller()
 
         # pipeline and top state
         self.pipeline = [None] * STAGES
         self.history = [0] * HISTORY
         self.words = 0
         self.state = 0
-        self.slot10 = False
+        self.slot_taken = False
         self.pick_index = 0
         self.update_count = 0
         self.dec_valid = 0
@@ -296,23 +281,20 @@ class EqModel:
         # a few earlier coefficient sets, to flag a step choice that hinges on one cycle
         self.recent_coefficients = deque(maxlen=4)
 
+    def clear_controller(self):
+        self.flags = 0
+        self.stack = []
+        self.interval = 0
+        self.tail = 0
+        self.swings = [0] * (GROUPS + 1)
+        self.hold = 0
+
     # controls
 
-    @property
-    def adapt(self):
-        return self.control & 1
-
-    @property
-    def auto(self):
-        return (self.control >> 1) & 1
-
-    @property
-    def manual(self):
-        return (self.control >> 2) & 1
-
-    @property
-    def manual_flags(self):
-        return (self.control >> 4) & 0x7
+    adapt = property(lambda self: self.control & 1)
+    auto = property(lambda self: (self.control >> 1) & 1)
+    manual = property(lambda self: (self.control >> 2) & 1)
+    manual_flags = property(lambda self: (self.control >> 4) & 7)
 
     def coefficients(self):
         return [coefficient(value) for value in self.integrators]
@@ -377,12 +359,7 @@ class EqModel:
         if self.manual:
             self.flags = self.manual_flags
         elif leaving_manual:
-            self.flags = 0
-            self.stack = []
-            self.interval = 0
-            self.tail = 0
-            self.swings = [0] * (GROUPS + 1)
-            self.hold = 0
+            self.clear_controller()
             self.log("manual", "manual off: controller cleared")
 
     def perform(self, access):
@@ -403,27 +380,27 @@ class EqModel:
         pipeline = self.pipeline
         flags_before = self.flags
 
-        # stage 14: controller on the operation started at the previous edge
+        # controller on the operation started at the previous edge
         self.step_controller(self.operation, flags_before)
 
-        # stage 15: integrators
-        if pipeline[14] is not None:
-            self.update_integrators(pipeline[14].gradient, flags_before)
+        # integrators
+        if pipeline[14 + STAGE_SHIFT] is not None:
+            self.update_integrators(pipeline[14 + STAGE_SHIFT].gradient, flags_before)
 
-        # stage 13: histogram engine
-        self.step_sram(pipeline[12])
+        # histogram engine
+        self.step_sram(pipeline[12 + STAGE_SHIFT])
 
-        # stage 10: block state, decisions, slot and pick
-        word = pipeline[9]
-        slot = word is not None and not self.slot10
+        # block state, decisions, slot and pick
+        word = pipeline[9 + STAGE_SHIFT]
+        slot = word is not None and not self.slot_taken
         if word is not None:
             self.decide(word)
             word.slot = slot
             if slot:
                 word.pick = word.picks[self.pick_index]
                 self.pick_index = (self.pick_index + 1) % LANES
-            self.dec_data = pack_decisions(word.decisions)
-        self.slot10 = slot
+            self.dec_data = pack(word.decisions, 2)
+        self.slot_taken = slot
         self.dec_valid = int(word is not None)
 
         # shift
@@ -438,12 +415,12 @@ class EqModel:
         for access in accesses:
             self.perform(access)
 
-        # captures after the edge
-        if pipeline[0] is not None:
-            pipeline[0].flags = self.flags
-            pipeline[0].level = popcount(self.flags)
-        if pipeline[1] is not None:
-            self.equalize(pipeline[1])
+        # flags and coefficients as they stand after the edge
+        if pipeline[STAGE_SHIFT] is not None:
+            pipeline[STAGE_SHIFT].flags = self.flags
+            pipeline[STAGE_SHIFT].level = popcount(self.flags)
+        if pipeline[1 + STAGE_SHIFT] is not None:
+            self.equalize(pipeline[1 + STAGE_SHIFT])
 
         self.recent_coefficients.append(self.coefficients())
         self.cycle += 1
@@ -473,12 +450,8 @@ class EqModel:
     def decide(self, word):
         word.decisions, incoming, self.state = resolve(word.maps, word.candidates, self.state)
         errors, previous = lane_errors(word.outputs, word.decisions, incoming, word.dfe, word.unit)
-        gradient = [0] * (FFE_TAPS + 1)
-        for tile in range(TILES):
-            terms = tile_gradients(word.window, errors, previous, tile)
-            for k, term in enumerate(terms):
-                gradient[k] += term
-        word.gradient = gradient
+        terms = [tile_gradients(word.window, errors, previous, tile) for tile in range(TILES)]
+        word.gradient = [sum(column) for column in zip(*terms)]
         word.picks = [(word.decisions[n], clipped_error(errors[n])) for n in range(LANES)]
 
     # LMS
@@ -489,10 +462,7 @@ class EqModel:
         shift = self.registers["step"]
         freeze = self.registers["freeze"]
         for k in range(FFE_TAPS):
-            group = tap_group(k)
-            if (freeze >> k) & 1:
-                continue
-            if group != NO_GROUP and (flags >> group) & 1:
+            if (freeze >> k) & 1 or lowered(k, flags):
                 continue
             self.integrators[k] = clamp(self.integrators[k] + (gradient[k] << shift),
                                         INTEGRATOR_MIN, INTEGRATOR_MAX)
@@ -516,8 +486,7 @@ class EqModel:
             memory = self.sram[previous.histogram]
             if previous.kind == "update":
                 count = memory[previous.bin]
-                if count is not None:
-                    count = min(count + 1, COUNT_MAX)
+                count = None if count is None else min(count + 1, COUNT_MAX)
                 self.write_back = (previous.histogram, previous.bin, count)
             elif previous.access.write:
                 memory[previous.bin] = previous.access.data & 0xFFFFFFFF
@@ -596,13 +565,7 @@ class EqModel:
             self.log("step_down", "interval at level %d: group %d down" % (level, group))
 
     def choose_group(self, coefficients):
-        best = None
-        for group in range(GROUPS):
-            if (self.flags >> group) & 1:
-                continue
-            largest = max(abs(coefficients[k]) for k in GROUP_TAPS[group])
-            if largest > self.registers["magnitude"]:
-                continue
-            if best is None or largest < best[0]:
-                best = (largest, group)
-        return None if best is None else best[1]
+        largest = [(max(abs(coefficients[k]) for k in GROUP_TAPS[group]), group)
+                   for group in range(GROUPS) if not (self.flags >> group) & 1]
+        eligible = [entry for entry in largest if entry[0] <= self.registers["magnitude"]]
+        return min(eligible)[1] if eligible else None

@@ -16,7 +16,7 @@ ACCESS_CYCLES = 176
 BLOCK_CYCLES = 64
 DRAIN_CYCLES = 24
 MIN_RESET = 8
-# rst_n and cfg_rst_n together must cover 4 cfg_clk cycles (32 ns)
+# rst_n held over the 4 cfg_clk cycles (32 ns) of cfg_rst_n
 BOTH_RESET = 36
 INITIAL_RESET = 40
 
@@ -31,7 +31,7 @@ NOISE_PERMILLE = 800
 BURST = 30
 
 # taps near the adapted solution for this channel at A = 20
-TRAINED_TAPS = (0, 5, 62, -5, -8, 1, 1, 0)
+TRAINED_TAPS = (0, 5, 62, -5, -8, 1, 1, 0, 0, 0)
 TRAINED_DFE = 7
 
 
@@ -58,14 +58,12 @@ class Random:
 class Channel:
     """PAM4 symbols through a short ISI response, with noise, into the 7-bit ADC."""
 
-    def __init__(self, seed, response=RESPONSE, noise=NOISE_PERMILLE):
+    def __init__(self, seed):
         self.random = Random(seed)
-        self.response = response
-        self.noise = noise
         self.contributions = [[weight * eq.pam_level(d) * SYMBOL_UNIT for d in range(eq.PAM_LEVELS)]
-                              for weight in response]
-        self.symbols = deque([0] * max(len(response), TARGET_DELAY + 1),
-                             maxlen=max(len(response), TARGET_DELAY + 1))
+                              for weight in RESPONSE]
+        depth = max(len(RESPONSE), TARGET_DELAY + 1)
+        self.symbols = deque([0] * depth, maxlen=depth)
 
     def sample(self, disturbance):
         bits = self.random.next()
@@ -76,19 +74,14 @@ class Channel:
 
         # four 12-bit uniforms make a roughly normal spread of sigma 1182
         spread = sum(((bits >> shift) & 0xFFF) - 2048 for shift in (8, 20, 32, 44))
-        total += spread * self.noise // 1182
+        total += spread * NOISE_PERMILLE // 1182
         if disturbance:
             total += (self.random.below(2 * disturbance + 1) - disturbance) * 1000
         return eq.clamp((total + 500) // 1000, eq.SAMPLE_MIN, eq.SAMPLE_MAX), self.symbols[TARGET_DELAY]
 
     def word(self, disturbance=0):
-        samples = []
-        targets = []
-        for _ in range(eq.LANES):
-            x, target = self.sample(disturbance)
-            samples.append(x)
-            targets.append(target)
-        return samples, targets
+        samples, targets = zip(*(self.sample(disturbance) for _ in range(eq.LANES)))
+        return list(samples), list(targets)
 
 
 # register helpers
@@ -169,7 +162,7 @@ class VectorFile:
             decisions = [(dec_data >> (2 * j)) & 3 for j in range(eq.LANES)]
             if expected is not None:
                 self.errors.append(sum(d != t for d, t in zip(decisions, expected)))
-        data = "%084x" % eq.pack_samples(samples) if valid else "0" * 84
+        data = "%084x" % eq.pack(samples, 7) if valid else "0" * 84
         edata = "-" if dec_data is None else "%024x" % dec_data
         self.lines.append("C %d %s %d %s" % (int(bool(valid)), data, dec_valid, edata))
         self.records += 1
@@ -187,6 +180,13 @@ class VectorFile:
     def traffic(self, count):
         for _ in range(count):
             self.word()
+
+    def gappy(self, count, permille):
+        for _ in range(count):
+            if self.random.chance(permille):
+                self.word()
+            else:
+                self.gap()
 
     def drain(self):
         self.gap(DRAIN_CYCLES)
@@ -218,8 +218,8 @@ class VectorFile:
 
     # figures
 
-    def symbol_error_rate(self, start=0.5):
-        tail = self.errors[int(len(self.errors) * start):]
+    def symbol_error_rate(self):
+        tail = self.errors[len(self.errors) // 2:]
         return sum(tail) / max(1, eq.LANES * len(tail))
 
     def count(self, kind):
@@ -239,8 +239,7 @@ class VectorFile:
         for level in levels:
             settled = 0
             for _ in range(limit):
-                current = eq.popcount(self.model.flags)
-                if current == level:
+                if eq.popcount(self.model.flags) == level:
                     settled += 1
                 elif settled > settle:
                     break
@@ -249,7 +248,6 @@ class VectorFile:
                 self.word(BURST if settled > settle else 0)
             else:
                 raise AssertionError("%s: no violation at level %d" % (self.name, level))
-
 
 
 def base_setup(adapt=1, auto=0, step=2):
@@ -287,10 +285,10 @@ def run_workload(late):
                    write(eq.ADDRESS_STEP, 2),
                    write(eq.ADDRESS_LEVEL, 20),
                    write(eq.ADDRESS_TAP + eq.CURSOR, integrator(64))])
-    vectors.traffic(5900)
+    vectors.traffic(5898)
     vectors.drain()
     results = vectors.block(tap_reads() + [read(eq.ADDRESS_UPDATES), read(eq.ADDRESS_STATUS)])
-    expect(results[-2] == 2950, "workload: every other word must get an update")
+    expect(results[-2] == 2949, "workload: every other word must get an update")
     expect(vectors.symbol_error_rate() < 1e-3, "workload: decisions did not converge")
     return vectors
 
@@ -320,9 +318,9 @@ def run_idle(late):
 
 
 PARTIAL_TAPS = (
-    (-1, -2, 64, 7, 8, -8, 127, -9),
-    (-128, 120, 64, 119, 103, 104, -15, 24),
-    (3, 9, 62, -6, -9, 4, -3, 1),
+    (-1, -2, 64, 7, 8, -8, 127, -9, 24, -15),
+    (-128, 120, 64, 119, 103, 104, -15, 24, -16, 23),
+    (3, 9, 62, -6, -9, 4, -3, 1, -2, 1),
 )
 
 
@@ -338,7 +336,7 @@ def run_partial(late):
     vectors.traffic(700)
     vectors.drain()
     vectors.block(tap_writes(PARTIAL_TAPS[2], TRAINED_DFE, centre=False))
-    vectors.traffic(1800)
+    vectors.traffic(1799)
     vectors.drain()
     results = vectors.block(tap_reads() + [read(eq.ADDRESS_STATUS)])
     for k in range(eq.FFE_TAPS):
@@ -353,7 +351,7 @@ def run_precision(late):
     vectors = VectorFile("precision", 0x1004, late)
     vectors.reset(INITIAL_RESET)
     vectors.block(base_setup())
-    vectors.traffic(600)
+    vectors.traffic(599)
     vectors.drain()
 
     # group 2 down, then group 0 down with group 2 up, then manual off
@@ -431,7 +429,7 @@ def run_manual(late):
     expect(results[:2] == [status(4, hold=True), swings(level1=1)], "manual: state before manual")
 
     # all groups at 4-bit by hand
-    vectors.traffic(600)
+    vectors.traffic(590)
     vectors.drain()
     results = vectors.block([read(eq.ADDRESS_STATUS),
                              write(eq.ADDRESS_CONTROL, control(adapt=1, auto=1)),
@@ -468,11 +466,7 @@ def run_gaps(late):
     results = vectors.block([read(eq.ADDRESS_UPDATES)])
     expect(results[0] == 900, "gaps: alternating words must all update")
 
-    for _ in range(2200):
-        if vectors.random.chance(600):
-            vectors.word()
-        else:
-            vectors.gap()
+    vectors.gappy(2198, 600)
     vectors.drain()
     vectors.block([read(eq.ADDRESS_UPDATES)] + tap_reads())
     return vectors
@@ -504,7 +498,7 @@ def run_regs(late):
     writable = [eq.ADDRESS_CONTROL] + sorted(eq.PLAIN_REGISTERS)
     taps = [eq.ADDRESS_TAP + k for k in range(eq.FFE_TAPS)] + [eq.ADDRESS_DFE]
     patterns = [0xFFFFFFFF, 0x000A5A5A, 0x00080000, 0xFFF7FFFF, 0x12345678,
-                0x00000001, 0xFFFFF000, 0x0007F000, 0x00F80000]
+                0x00000001, 0xFFFFF000, 0x0007F000, 0x00055555, 0x7FFFFFFF, 0x00F80000]
     accesses = []
     for address in writable:
         accesses += [write(address, 0xFFFFFFFF), read(address)]
@@ -515,7 +509,7 @@ def run_regs(late):
     expect(results[1] == 0x77 and results[-1] == 0xFFF80000, "regs: masks")
 
     others = [eq.ADDRESS_ID, eq.ADDRESS_STATUS, eq.ADDRESS_SWINGS, eq.ADDRESS_UPDATES,
-              0x00E, 0x018, 0x020, 0x3FF, 0x800, 0xFFF]
+              0x00E, 0x01A, 0x020, 0x3FF, 0x800, 0xFFF]
     accesses = [write(eq.ADDRESS_CONTROL, 0)] + settings(interval=256, margin=64, tail=4,
                                                         magnitude=16, swing=3, hold=65536)
     for address in others:
@@ -530,18 +524,18 @@ def run_regs(late):
     restore = [write(eq.ADDRESS_CONTROL, control(adapt=1)), write(eq.ADDRESS_STEP, 2),
                write(eq.ADDRESS_LEVEL, 20), write(eq.ADDRESS_FREEZE, 0)]
     vectors.block(accesses + restore + tap_writes(TRAINED_TAPS, TRAINED_DFE))
-    vectors.traffic(500)
+    vectors.traffic(498)
     vectors.drain()
     results = vectors.block([read(histogram(level, bin)) for level, bin in HIST_BINS]
                             + [read(eq.ADDRESS_UPDATES)])
     counts = dict(zip(HIST_BINS, results))
     expect(counts[(1, 128)] == eq.COUNT_MAX and counts[(2, 128)] > HIST_BINS[(2, 128)],
            "regs: histogram counts did not saturate")
-    expect(results[-1] == 250 and model.skipped_updates == 0, "regs: updates")
+    expect(results[-1] == 249 and model.skipped_updates == 0, "regs: updates")
     return vectors
 
 
-def reset_run(name, seed, reset_cycles, late):
+def reset_run(name, seed, reset_cycles, late, last_reset=None):
     vectors = VectorFile(name, seed, late)
     model = vectors.model
     vectors.reset(INITIAL_RESET)
@@ -560,23 +554,21 @@ def reset_run(name, seed, reset_cycles, late):
 
     # second reset inside gappy traffic
     vectors.traffic(400)
-    for _ in range(300):
-        if vectors.random.chance(700):
-            vectors.word()
-        else:
-            vectors.gap()
+    vectors.gappy(300, 700)
     vectors.reset(reset_cycles)
-    for _ in range(200):
-        if vectors.random.chance(800):
-            vectors.word()
-        else:
-            vectors.gap()
+    vectors.gappy(200, 800)
     vectors.traffic(200)
     vectors.drain()
     vectors.block([read(eq.ADDRESS_UPDATES), read(eq.ADDRESS_STATUS)] + base_setup())
-    vectors.traffic(400)
+    vectors.traffic(200)
+    if last_reset:
+        # rst_n at its minimum while cfg_rst_n runs its own minimum and ends later
+        vectors.reset(last_reset)
+    vectors.traffic(200)
     vectors.drain()
-    vectors.block([read(eq.ADDRESS_UPDATES)] + tap_reads())
+    results = vectors.block([read(eq.ADDRESS_UPDATES)] + tap_reads())
+    expect(not last_reset or (results[0], results[1 + eq.CURSOR]) == (99, eq.CURSOR_RESET),
+           "%s: state after the last reset" % name)
     return vectors
 
 
@@ -585,7 +577,7 @@ def run_reset_compute(late):
 
 
 def run_reset_both(late):
-    return reset_run("reset_both", 0x100A, BOTH_RESET, late)
+    return reset_run("reset_both", 0x100A, BOTH_RESET, late, last_reset=MIN_RESET)
 
 
 def run_reset_cfg(late):

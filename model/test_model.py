@@ -2,7 +2,10 @@
 """Self-checks of the reference model arithmetic and timing."""
 
 import os
+import shutil
+import subprocess
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -28,6 +31,22 @@ class Random:
         return (self.state >> 33) % count
 
 
+def test_package():
+    check(eq.FFE_TAPS == 10 and eq.LINK_HOPS == 3 and eq.LATENCY == 11, "10 taps, three hops")
+    check(eq.GROUP_TAPS == [[1, 3], [0, 4], [5, 6, 7, 8, 9]], "tap groups %s" % eq.GROUP_TAPS)
+
+    # a hop count that disagrees with the tap count must stop the import
+    with tempfile.TemporaryDirectory() as root:
+        for folder in ("model", "rtl"):
+            os.mkdir(os.path.join(root, folder))
+        shutil.copy(eq.__file__, os.path.join(root, "model"))
+        with open(eq.PACKAGE_PATH) as source, open(os.path.join(root, "rtl", "eq_pkg.sv"), "w") as package:
+            package.write(source.read().replace("(FFE_TAPS + 2) / 4", "2"))
+        result = subprocess.run([sys.executable, "-c", "import eq_model"], capture_output=True,
+                                cwd=os.path.join(root, "model"), text=True)
+    check(result.returncode and "ImportError" in result.stderr, "hop mismatch not caught")
+
+
 def test_reduced_coefficient():
     examples = {-1: 0, -2: 0, -8: 0, -9: -16, 7: 0, 8: 16, 127: 112, -128: -128,
                 120: 112, 119: 112, 103: 96, 104: 112, 0: 0, 23: 16, 24: 32, -15: -16}
@@ -36,10 +55,11 @@ def test_reduced_coefficient():
               "reduced coefficient of %d is %d" % (value, eq.reduced_coefficient(value)))
 
     # only the taps of a lowered group change, the main tap never
-    used = eq.word_coefficients([-1, -2, 127, 7, 8, -8, 127, -9], 0b111)
-    check(used == [0, 0, 127, 0, 16, 0, 112, -16], "word coefficients at level 3: %s" % used)
-    used = eq.word_coefficients([-1, -2, 127, 7, 8, -8, 127, -9], 0b001)
-    check(used == [-1, 0, 127, 0, 8, -8, 127, -9], "word coefficients, group 0 only: %s" % used)
+    taps = [-1, -2, 127, 7, 8, -8, 127, -9, 24, -15]
+    used = eq.word_coefficients(taps, 0b111)
+    check(used == [0, 0, 127, 0, 16, 0, 112, -16, 32, -16], "word coefficients at level 3: %s" % used)
+    used = eq.word_coefficients(taps, 0b001)
+    check(used == [-1, 0, 127, 0, 8, -8, 127, -9, 24, -15], "word coefficients, group 0 only: %s" % used)
 
 
 def test_segments():
@@ -111,7 +131,7 @@ def test_gradients():
     check(errors == [17, 13, 5, -12] and previous == [0, 2, 1, 3],
           "slicer errors %s" % errors)
     terms = eq.tile_gradients(window, errors, previous, 0)
-    check(terms == [2, -2, 2, -2, 2, -2, 2, -2, -2], "gradient terms %s" % terms)
+    check(terms == [2, -2] * 5 + [-2], "gradient terms %s" % terms)
 
     # sgn(0) is +1, so a zero sample counts as positive
     terms = eq.tile_gradients([0] * (eq.HISTORY + 4), [0, 0, 0, -1], [0, 0, 0, 0], 0)
@@ -130,14 +150,14 @@ def feed(model, words, random, pattern=(1,)):
 def test_timing():
     random = Random(11)
 
-    # decisions leave 10 cycles after the sample register
+    # decisions leave 11 cycles after the sample register
     model = eq.EqModel()
     model.hold_reset(8)
     model.clock(0)
     model.clock(0)
     outputs = feed(model, 1, random) + [model.clock(0) for _ in range(12)]
     valid = [index for index, (dec_valid, _) in enumerate(outputs) if dec_valid]
-    check(valid == [10], "latency: dec_valid at %s" % valid)
+    check(valid == [11], "latency: dec_valid at %s" % valid)
 
     # the first two words after a reset are dropped
     model = eq.EqModel()
@@ -166,10 +186,10 @@ def test_timing():
     seen = []
     for _ in range(20):
         feed(model, 1, random)
-        seen.append(model.pipeline[1].coefficients if model.pipeline[1] else None)
+        seen.append(model.pipeline[2].coefficients if model.pipeline[2] else None)
     first = next(index for index, value in enumerate(seen)
-                 if value is not None and value != seen[1])
-    check(first == 15, "LMS loop: first changed coefficients at word %d" % (first - 1))
+                 if value is not None and value != seen[2])
+    check(first == 16, "LMS loop: first changed coefficients at word %d" % (first - 2))
 
 
 def test_controller():
@@ -180,7 +200,7 @@ def test_controller():
     model.write_register(eq.ADDRESS_MARGIN, 10)
     model.write_register(eq.ADDRESS_SWING, 1)
     model.write_register(eq.ADDRESS_HOLD, 5)
-    model.integrators = [2 << 12, 20 << 12, 64 << 12, 3 << 12, -5 << 12, 1 << 12, 0, -1 << 12]
+    model.integrators = [2 << 12, 20 << 12, 64 << 12, 3 << 12, -5 << 12, 1 << 12, 0, -1 << 12, 0, 1 << 12]
     update = eq.SramOp("update", 0, 128, level=0, magnitude=0)
 
     # two clean updates step down the far group (largest magnitude 1)
@@ -220,7 +240,7 @@ def test_controller():
 
 
 def main():
-    for test in (test_reduced_coefficient, test_segments, test_rounding, test_slicer,
+    for test in (test_package, test_reduced_coefficient, test_segments, test_rounding, test_slicer,
                  test_map_composition, test_gradients, test_timing, test_controller):
         test()
     for text in failures:

@@ -1,45 +1,51 @@
 // Error histograms, one SRAM per PAM4 level, and their slot schedule.
-// A valid word gets a slot at stage 10 unless the word before it at that stage had one,
-// and it picks lane r of a rotating index. At stage 13 the op register starts either a
-// waiting register-port access or the slot's update, never in two adjacent cycles. An
-// update reads its bin in the next cycle and writes the count plus one in the cycle after.
+// A valid word gets a slot at the block-state stage unless the word before it at that
+// stage had one, and it picks lane r of a rotating index. Once the tiles return the pick,
+// the op register starts either a waiting register-port access or the slot's update, never
+// in two adjacent cycles. An update reads its bin in the next cycle and writes the count
+// plus one in the cycle after.
 
 module eq_histogram
   import eq_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [12:0]           valid,
-  input  logic [GROUPS-1:0]     flags,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [12+STAGE_SHIFT:0]  valid,
+  input  logic [GROUPS-1:0]        flags,
 
   // pick
-  output logic [1:0]            pick_lane,
-  input  logic [BIN_WIDTH-1:0]  pick_error [TILES],
-  input  logic [1:0]            pick_level [TILES],
+  output logic [1:0]               pick_lane,
+  input  logic [BIN_WIDTH-1:0]     pick_error [TILES],
+  input  logic [1:0]               pick_level [TILES],
 
   // register-port access
-  input  logic                  hist_request,
-  input  logic [9:0]            hist_addr,
-  input  logic                  hist_we,
-  input  logic [31:0]           hist_wdata,
-  output logic                  hist_done,
-  output logic [31:0]           hist_rdata,
+  input  logic                     hist_request,
+  input  logic [9:0]               hist_addr,
+  input  logic                     hist_we,
+  input  logic [31:0]              hist_wdata,
+  output logic                     hist_done,
+  output logic [31:0]              hist_rdata,
 
   // started update for the controller
-  output logic                  update_valid,
-  output logic [1:0]            update_level,
-  output logic [BIN_WIDTH-1:0]  update_magnitude,
-  output logic [31:0]           update_count
+  output logic                     update_valid,
+  output logic [1:0]               update_level,
+  output logic [BIN_WIDTH-1:0]     update_magnitude,
+  output logic [31:0]              update_count
 );
 
   localparam int TILE_INDEX_WIDTH = $clog2(TILES);
 
-  logic [1:0] word_level [1:12];
-  logic [12:10] slot;
+  // stages
+  localparam int FLAG_STAGE = 1 + STAGE_SHIFT;
+  localparam int STATE_STAGE = 10 + STAGE_SHIFT;
+  localparam int OP_STAGE = 13 + STAGE_SHIFT;
+
+  logic [1:0] word_level [FLAG_STAGE:OP_STAGE-1];
+  logic [OP_STAGE-1:STATE_STAGE] slot;
   logic slot_new;
   logic [TILE_INDEX_WIDTH-1:0] next_tile;
   logic [1:0] next_lane;
-  logic [TILE_INDEX_WIDTH-1:0] pick_tile [10:12];
+  logic [TILE_INDEX_WIDTH-1:0] pick_tile [STATE_STAGE:OP_STAGE-1];
   logic [BIN_WIDTH-1:0] picked_error;
   logic [1:0] picked_level;
 
@@ -59,12 +65,13 @@ module eq_histogram
   logic [HIST_WIDTH-1:0] ram_wdata [PAM_LEVELS];
   logic [HIST_WIDTH-1:0] ram_rdata [PAM_LEVELS];
 
-  // word level, the flags the word was given at stage 1
+  // A word uses F as it stands STAGE_SHIFT cycles after stage 0, so its level is
+  // registered from F in the stage after that.
   always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      word_level[1] <= 2'($countones(flags));
+    if (valid[FLAG_STAGE-1]) begin
+      word_level[FLAG_STAGE] <= 2'($countones(flags));
     end
-    for (int s = 2; s <= 12; s++) begin
+    for (int s = FLAG_STAGE + 1; s < OP_STAGE; s++) begin
       if (valid[s-1]) begin
         word_level[s] <= word_level[s-1];
       end
@@ -72,7 +79,7 @@ module eq_histogram
   end
 
   // slot rule and pick index
-  assign slot_new = valid[9] && !slot[10];
+  assign slot_new = valid[STATE_STAGE-1] && !slot[STATE_STAGE];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +87,7 @@ module eq_histogram
       next_tile <= '0;
       next_lane <= '0;
     end else begin
-      slot <= {slot[11:10], slot_new};
+      slot <= {slot[OP_STAGE-2:STATE_STAGE], slot_new};
       if (slot_new) begin
         next_lane <= next_lane + 2'd1;
         if (next_lane == 2'd3) begin
@@ -93,13 +100,12 @@ module eq_histogram
   always_ff @(posedge clk) begin
     if (slot_new) begin
       pick_lane <= next_lane;
-      pick_tile[10] <= next_tile;
+      pick_tile[STATE_STAGE] <= next_tile;
     end
-    if (slot[10]) begin
-      pick_tile[11] <= pick_tile[10];
-    end
-    if (slot[11]) begin
-      pick_tile[12] <= pick_tile[11];
+    for (int s = STATE_STAGE + 1; s < OP_STAGE; s++) begin
+      if (slot[s-1]) begin
+        pick_tile[s] <= pick_tile[s-1];
+      end
     end
   end
 
@@ -107,16 +113,16 @@ module eq_histogram
     picked_error = '0;
     picked_level = '0;
     for (int i = 0; i < TILES; i++) begin
-      if (pick_tile[12] == TILE_INDEX_WIDTH'(i)) begin
+      if (pick_tile[OP_STAGE-1] == TILE_INDEX_WIDTH'(i)) begin
         picked_error = pick_error[i];
         picked_level = pick_level[i];
       end
     end
   end
 
-  // stage 13 op start, an access takes the slot and the update is lost
+  // op start, an access takes the slot and the update is lost
   assign start_access = hist_request && !op_start && !(op_second && !op_update);
-  assign start_update = slot[12] && !op_start && !start_access;
+  assign start_update = slot[OP_STAGE-1] && !op_start && !start_access;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,7 +148,7 @@ module eq_histogram
       op_update <= 1'b1;
       op_ram <= picked_level;
       op_addr <= picked_error ^ 8'h80;
-      op_level <= word_level[12];
+      op_level <= word_level[OP_STAGE-1];
     end
   end
 

@@ -1,7 +1,8 @@
 // Sign-sign LMS integrators and the coefficient broadcast to the tiles.
-// The gradient terms of the six east and six west tiles are summed at stage 13, the two
-// halves at stage 14, and at stage 15 every integrator that is not frozen adds its total
-// shifted by STEP, saturating at 20 bits. The broadcast registers load every cycle.
+// In the stage after the tiles return their gradient terms, those of the six east and six
+// west tiles are summed, the two halves are added in the next stage, and in the stage
+// after that every integrator that is not frozen adds its total shifted by STEP,
+// saturating at 20 bits. The broadcast registers load every cycle.
 
 module eq_lms
   import eq_pkg::*;
@@ -45,7 +46,7 @@ module eq_lms
   logic [GRAD_TERMS-1:0] frozen;
   logic signed [INTEGRATOR_WIDTH-1:0] updated [GRAD_TERMS];
 
-  // stage 13, east tiles 0 to 5 and west tiles 6 to 11
+  // half sums, east tiles 0 to 5 and west tiles 6 to 11
   always_ff @(posedge clk) begin
     if (grad_valid) begin
       for (int h = 0; h < 2; h++) begin
@@ -61,7 +62,7 @@ module eq_lms
     end
   end
 
-  // stage 14
+  // totals
   always_ff @(posedge clk) begin
     if (half_valid) begin
       for (int t = 0; t < GRAD_TERMS; t++) begin
@@ -97,7 +98,7 @@ module eq_lms
     end
   end
 
-  // stage 15, a register write wins over the update
+  // integrators, a register write wins over the update
   always_ff @(posedge clk) begin
     for (int t = 0; t < GRAD_TERMS; t++) begin
       if (!rst_n) begin

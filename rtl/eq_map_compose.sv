@@ -1,8 +1,8 @@
 // Resolves the DFE across the word from the tiles' state maps.
-// Stage 9 composes the twelve maps in a four-level prefix tree, so P_i gives the
-// incoming state of tile i for each incoming state of tile 0. Stage 10 selects with the
-// block state S every tile's state and candidate set, and S takes P_12[S], which keeps
-// the S loop to one register and one four-way select.
+// The prefix stage composes the twelve maps in a four-level prefix tree, so P_i gives the
+// incoming state of tile i for each incoming state of tile 0. The next stage selects with
+// the block state S every tile's state and candidate set, and S takes P_12[S], which
+// keeps the S loop to one register and one four-way select.
 
 module eq_map_compose
   import eq_pkg::*;
@@ -50,7 +50,7 @@ module eq_map_compose
     end
   end
 
-  // stage 9
+  // prefix stage
   always_ff @(posedge clk) begin
     if (map_valid) begin
       for (int i = 0; i < TILES; i++) begin
@@ -68,7 +68,7 @@ module eq_map_compose
     end
   end
 
-  // stage 10
+  // block state stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_state <= '0;

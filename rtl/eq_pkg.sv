@@ -7,9 +7,13 @@ package eq_pkg;
   localparam int TILE_LANES = 4;
   localparam int LANES = TILES * TILE_LANES;
 
-  // FFE length, set once here after trial synthesis (6 to 9 use two link hops)
-  localparam int FFE_TAPS = 8;
+  // FFE length, set once here after trial synthesis
+  localparam int FFE_TAPS = 10;
   localparam int CURSOR = 2;
+
+  // link hops to the oldest sample a lane needs, and the stages they add beyond two
+  localparam int LINK_HOPS = (FFE_TAPS + 2) / 4;
+  localparam int STAGE_SHIFT = LINK_HOPS - 2;
 
   // number formats
   localparam int SAMPLE_WIDTH = 7;
@@ -27,7 +31,7 @@ package eq_pkg;
 
   // tile buses
   localparam int SMP_BUS = TILE_LANES * SAMPLE_WIDTH;
-  localparam int WINDOW = 3 * TILE_LANES;
+  localparam int WINDOW = (LINK_HOPS + 1) * TILE_LANES;
   localparam int GRAD_TERMS = FFE_TAPS + 1;
   localparam int GRAD_BUS = GRAD_TERMS * GRAD_WIDTH;
   localparam int MAP_BUS = 8;

@@ -1,11 +1,11 @@
 // Romansh-EQ tile
 //
-// We equalize four lanes of the word here. The tile collects its own samples and the
-// two preceding tiles' samples over the link, multiplies them in high and low
-// coefficient segments and sums the products in carry-save form, then slices every
-// lane for each possible previous symbol and chains the lanes into a map and
-// candidate sets. Once the top returns the incoming state, we pick the final
-// decisions and return the LMS gradient terms and one histogram pick.
+// We equalize four lanes of the word here. The tile collects its own samples and those
+// of the preceding tiles over LINK_HOPS registered link hops, multiplies them in high
+// and low coefficient segments and sums the products in carry-save form, then slices
+// every lane for each possible previous symbol and chains the lanes into a map and
+// candidate sets. Once the top returns the incoming state, we pick the final decisions
+// and return the LMS gradient terms and one histogram pick.
 
 module eq_tile
   import eq_pkg::*;
@@ -19,10 +19,8 @@ module eq_tile
   output logic [TILE_SCAN_CHAINS-1:0] scan_out,
   input  logic smp_valid,
   input  logic [SMP_BUS-1:0] smp_data,
-  input  logic [SMP_BUS-1:0] link_near_in,
-  input  logic [SMP_BUS-1:0] link_far_in,
-  output logic [SMP_BUS-1:0] link_near_out,
-  output logic [SMP_BUS-1:0] link_far_out,
+  input  logic [LINK_HOPS-1:0][SMP_BUS-1:0] link_in,
+  output logic [LINK_HOPS-1:0][SMP_BUS-1:0] link_out,
   input  logic [COEF_WIDTH*FFE_TAPS-1:0] coef_taps,
   input  logic [COEF_WIDTH-1:0] coef_dfe,
   input  logic [COEF_WIDTH-1:0] coef_level,
@@ -39,8 +37,18 @@ module eq_tile
 
   localparam int SPAN = FFE_TAPS + TILE_LANES - 1;
 
-  if (FFE_TAPS < 6 || FFE_TAPS > 9) begin : taps_check
-    $error("eq_tile takes 6 to 9 FFE taps over two link hops");
+  // stages of the word in the tile
+  localparam int WINDOW_STAGE = 3 + STAGE_SHIFT;
+  localparam int PRODUCT_STAGE = WINDOW_STAGE + 1;
+  localparam int SUM_STAGE = WINDOW_STAGE + 2;
+  localparam int Y_STAGE = WINDOW_STAGE + 3;
+  localparam int DECISION_STAGE = WINDOW_STAGE + 4;
+  localparam int OUTPUT_STAGE = WINDOW_STAGE + 5;
+  localparam int STATE_STAGE = OUTPUT_STAGE + 3;
+  localparam int LAST_STAGE = STATE_STAGE + 1;
+
+  if (FFE_TAPS < 6 || FFE_TAPS > 10) begin : taps_check
+    $error("eq_tile takes 6 to 10 FFE taps");
   end
 
   // scan chains are stitched after synthesis
@@ -48,8 +56,8 @@ module eq_tile
 
   // reset and valid pipeline
   logic rst_n_q;
-  logic [9:1] valid;
-  logic valid_s11;
+  logic [STATE_STAGE-2:1] valid;
+  logic state_valid_q;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -58,10 +66,10 @@ module eq_tile
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       valid <= '0;
-      valid_s11 <= 1'b0;
+      state_valid_q <= 1'b0;
     end else begin
-      valid <= {valid[8:1], smp_valid};
-      valid_s11 <= state_valid;
+      valid <= {valid[STATE_STAGE-3:1], smp_valid};
+      state_valid_q <= state_valid;
     end
   end
 
@@ -78,13 +86,14 @@ module eq_tile
     coef_reduced_q <= coef_reduced;
   end
 
-  // stage clock gates
-  logic [12:1] stage_enable;
-  logic [12:1] stage_clock;
+  // Stage s loads on the valid of stage s - 1. From the state capture on, the top's
+  // state valid takes over from the tile's own valid chain.
+  logic [LAST_STAGE:1] stage_enable;
+  logic [LAST_STAGE:1] stage_clock;
 
-  assign stage_enable = {valid_s11, state_valid, valid, smp_valid};
+  assign stage_enable = {state_valid_q, state_valid, valid, smp_valid};
 
-  for (genvar stage = 1; stage <= 12; stage++) begin : stage_gate
+  for (genvar stage = 1; stage <= LAST_STAGE; stage++) begin : stage_gate
     eq_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enable[stage]),
@@ -94,22 +103,22 @@ module eq_tile
   end
 
   // group gates for the low segments
-  logic [GROUPS-1:0] reduced_s3;
-  logic [GROUPS-1:0] reduced_s4;
+  logic [GROUPS-1:0] reduced_window;
+  logic [GROUPS-1:0] reduced_product;
   logic [GROUPS-1:0] isolation_clock;
   logic [GROUPS-1:0] low_clock;
 
   for (genvar group = 0; group < GROUPS; group++) begin : group_gate
     eq_clock_gate u_isolation_gate (
       .clk         (clk),
-      .enable      (valid[2] & ~coef_reduced_q[group]),
+      .enable      (valid[WINDOW_STAGE-1] & ~coef_reduced_q[group]),
       .test_enable (scan_en),
       .gated_clk   (isolation_clock[group])
     );
 
     eq_clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (valid[3] & ~reduced_s3[group]),
+      .enable      (valid[WINDOW_STAGE] & ~reduced_window[group]),
       .test_enable (scan_en),
       .gated_clk   (low_clock[group])
     );
@@ -121,19 +130,19 @@ module eq_tile
   logic [SPAN-1:0] sample_sign;
 
   eq_tile_window u_window (
-    .stage1_clock    (stage_clock[1]),
-    .stage2_clock    (stage_clock[2]),
-    .stage3_clock    (stage_clock[3]),
+    .stage_clock     (stage_clock[WINDOW_STAGE:1]),
     .isolation_clock (isolation_clock),
     .smp_data        (smp_data),
-    .link_near_in    (link_near_in),
-    .link_far_in     (link_far_in),
-    .link_near_out   (link_near_out),
-    .link_far_out    (link_far_out),
+    .link_in         (link_in),
+    .link_out        (link_out),
     .high_sample     (high_sample),
     .low_sample      (low_sample),
     .sample_sign     (sample_sign)
   );
+
+  always_ff @(posedge stage_clock[WINDOW_STAGE]) begin
+    reduced_window <= coef_reduced_q;
+  end
 
   // Groups at 4 bits take the coefficient rounded half up to a multiple of 16 and
   // clamped at 112, because plain truncation would turn small negative taps into -16.
@@ -156,145 +165,117 @@ module eq_tile
 
       assign biased = $signed(coefficient) + 9'sd8;
       assign rounded = (biased > 9'sd127) ? 4'd7 : biased[COEF_WIDTH-1:SEGMENT_WIDTH];
-      assign high_nibble[tap] = reduced_s3[GROUP] ? rounded : coefficient[COEF_WIDTH-1:SEGMENT_WIDTH];
+      assign high_nibble[tap] = reduced_window[GROUP] ? rounded : coefficient[COEF_WIDTH-1:SEGMENT_WIDTH];
     end
+  end
+
+  always_ff @(posedge stage_clock[PRODUCT_STAGE]) begin
+    reduced_product <= reduced_window;
   end
 
   // products and sums per lane
   logic [TILE_LANES-1:0][FFE_TAPS-1:0][PRODUCT_WIDTH-1:0] high_product;
   logic [TILE_LANES-1:0][FFE_TAPS-1:0][PRODUCT_WIDTH-1:0] low_product;
-  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_s6;
+  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y;
 
   for (genvar lane = 0; lane < TILE_LANES; lane++) begin : lane_datapath
     eq_tile_multiplier u_multiplier (
-      .stage4_clock (stage_clock[4]),
-      .low_clock    (low_clock),
-      .high_sample  (high_sample[lane]),
-      .low_sample   (low_sample[lane]),
-      .high_nibble  (high_nibble),
-      .low_nibble   (low_nibble),
-      .high_product (high_product[lane]),
-      .low_product  (low_product[lane])
+      .product_clock (stage_clock[PRODUCT_STAGE]),
+      .low_clock     (low_clock),
+      .high_sample   (high_sample[lane]),
+      .low_sample    (low_sample[lane]),
+      .high_nibble   (high_nibble),
+      .low_nibble    (low_nibble),
+      .high_product  (high_product[lane]),
+      .low_product   (low_product[lane])
     );
 
     eq_tile_sum u_sum (
-      .stage5_clock (stage_clock[5]),
-      .stage6_clock (stage_clock[6]),
-      .reduced      (reduced_s4),
+      .sum_clock    (stage_clock[SUM_STAGE]),
+      .y_clock      (stage_clock[Y_STAGE]),
+      .reduced      (reduced_product),
       .high_product (high_product[lane]),
       .low_product  (low_product[lane]),
-      .y            (y_s6[lane])
+      .y            (y[lane])
     );
   end
 
-  // word context up to stage 10
-  logic [COEF_WIDTH-1:0] dfe_tap_s4;
-  logic [COEF_WIDTH-1:0] dfe_tap_s5;
-  logic [COEF_WIDTH-1:0] dfe_tap_s6;
-  logic [COEF_WIDTH-1:0] dfe_tap_s7;
-  logic [COEF_WIDTH-1:0] dfe_tap_s8;
-  logic [COEF_WIDTH-1:0] dfe_tap_s9;
-  logic [COEF_WIDTH-1:0] dfe_tap_s10;
-  logic [COEF_WIDTH-1:0] level_s4;
-  logic [COEF_WIDTH-1:0] level_s5;
-  logic [COEF_WIDTH-1:0] level_s6;
-  logic [COEF_WIDTH-1:0] level_s7;
-  logic [COEF_WIDTH-1:0] level_s8;
-  logic [COEF_WIDTH-1:0] level_s9;
-  logic [COEF_WIDTH-1:0] level_s10;
-  logic [SPAN-1:0] sign_s4;
-  logic [SPAN-1:0] sign_s5;
-  logic [SPAN-1:0] sign_s6;
-  logic [SPAN-1:0] sign_s7;
-  logic [SPAN-1:0] sign_s8;
-  logic [SPAN-1:0] sign_s9;
-  logic [SPAN-1:0] sign_s10;
-  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_s7;
-  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_s8;
-  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_s9;
-  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_s10;
-  logic [CAND_BUS-1:0] cand_s9;
-  logic [CAND_BUS-1:0] cand_s10;
+  // b, A and sample signs travel with the word from the products to the state capture
+  for (genvar stage = PRODUCT_STAGE; stage < STATE_STAGE; stage++) begin : word_context
+    logic [COEF_WIDTH-1:0] dfe_tap;
+    logic [COEF_WIDTH-1:0] level;
+    logic [SPAN-1:0] sign;
 
-  always_ff @(posedge stage_clock[3]) begin
-    reduced_s3 <= coef_reduced_q;
+    if (stage == PRODUCT_STAGE) begin : capture
+      always_ff @(posedge stage_clock[stage]) begin
+        dfe_tap <= coef_dfe_q;
+        level <= coef_level_q;
+        sign <= sample_sign;
+      end
+    end else begin : delay
+      always_ff @(posedge stage_clock[stage]) begin
+        dfe_tap <= word_context[stage-1].dfe_tap;
+        level <= word_context[stage-1].level;
+        sign <= word_context[stage-1].sign;
+      end
+    end
   end
 
-  always_ff @(posedge stage_clock[4]) begin
-    reduced_s4 <= reduced_s3;
-    dfe_tap_s4 <= coef_dfe_q;
-    level_s4 <= coef_level_q;
-    sign_s4 <= sample_sign;
+  // y and candidates held to the state capture
+  for (genvar stage = Y_STAGE + 1; stage < STATE_STAGE; stage++) begin : y_hold
+    logic [TILE_LANES-1:0][Y_WIDTH-1:0] held;
+
+    if (stage == Y_STAGE + 1) begin : capture
+      always_ff @(posedge stage_clock[stage]) begin
+        held <= y;
+      end
+    end else begin : delay
+      always_ff @(posedge stage_clock[stage]) begin
+        held <= y_hold[stage-1].held;
+      end
+    end
   end
 
-  always_ff @(posedge stage_clock[5]) begin
-    dfe_tap_s5 <= dfe_tap_s4;
-    level_s5 <= level_s4;
-    sign_s5 <= sign_s4;
-  end
+  for (genvar stage = OUTPUT_STAGE + 1; stage < STATE_STAGE; stage++) begin : cand_hold
+    logic [CAND_BUS-1:0] held;
 
-  always_ff @(posedge stage_clock[6]) begin
-    dfe_tap_s6 <= dfe_tap_s5;
-    level_s6 <= level_s5;
-    sign_s6 <= sign_s5;
-  end
-
-  always_ff @(posedge stage_clock[7]) begin
-    dfe_tap_s7 <= dfe_tap_s6;
-    level_s7 <= level_s6;
-    sign_s7 <= sign_s6;
-    y_s7 <= y_s6;
-  end
-
-  always_ff @(posedge stage_clock[8]) begin
-    dfe_tap_s8 <= dfe_tap_s7;
-    level_s8 <= level_s7;
-    sign_s8 <= sign_s7;
-    y_s8 <= y_s7;
-  end
-
-  always_ff @(posedge stage_clock[9]) begin
-    dfe_tap_s9 <= dfe_tap_s8;
-    level_s9 <= level_s8;
-    sign_s9 <= sign_s8;
-    y_s9 <= y_s8;
-    cand_s9 <= cand_out;
-  end
-
-  always_ff @(posedge stage_clock[10]) begin
-    dfe_tap_s10 <= dfe_tap_s9;
-    level_s10 <= level_s9;
-    sign_s10 <= sign_s9;
-    y_s10 <= y_s9;
-    cand_s10 <= cand_s9;
+    if (stage == OUTPUT_STAGE + 1) begin : capture
+      always_ff @(posedge stage_clock[stage]) begin
+        held <= cand_out;
+      end
+    end else begin : delay
+      always_ff @(posedge stage_clock[stage]) begin
+        held <= cand_hold[stage-1].held;
+      end
+    end
   end
 
   // speculative slicer
   eq_tile_slicer u_slicer (
-    .stage6_clock (stage_clock[6]),
-    .stage7_clock (stage_clock[7]),
-    .stage8_clock (stage_clock[8]),
-    .dfe_tap      (dfe_tap_s5),
-    .level        (level_s5),
-    .y            (y_s6),
-    .map_out      (map_out),
-    .cand_out     (cand_out)
+    .threshold_clock (stage_clock[Y_STAGE]),
+    .decision_clock  (stage_clock[DECISION_STAGE]),
+    .output_clock    (stage_clock[OUTPUT_STAGE]),
+    .dfe_tap         (word_context[SUM_STAGE].dfe_tap),
+    .level           (word_context[SUM_STAGE].level),
+    .y               (y),
+    .map_out         (map_out),
+    .cand_out        (cand_out)
   );
 
   // errors, gradients and pick
   eq_tile_error u_error (
-    .stage11_clock (stage_clock[11]),
-    .stage12_clock (stage_clock[12]),
-    .state_in      (state_in),
-    .pick_lane     (pick_lane),
-    .y             (y_s10),
-    .dfe_tap       (dfe_tap_s10),
-    .level         (level_s10),
-    .sample_sign   (sign_s10),
-    .candidates    (cand_s10),
-    .grad_out      (grad_out),
-    .pick_error    (pick_error),
-    .pick_level    (pick_level)
+    .state_clock  (stage_clock[STATE_STAGE]),
+    .output_clock (stage_clock[LAST_STAGE]),
+    .state_in     (state_in),
+    .pick_lane    (pick_lane),
+    .y            (y_hold[STATE_STAGE-1].held),
+    .dfe_tap      (word_context[STATE_STAGE-1].dfe_tap),
+    .level        (word_context[STATE_STAGE-1].level),
+    .sample_sign  (word_context[STATE_STAGE-1].sign),
+    .candidates   (cand_hold[STATE_STAGE-1].held),
+    .grad_out     (grad_out),
+    .pick_error   (pick_error),
+    .pick_level   (pick_level)
   );
 
 endmodule

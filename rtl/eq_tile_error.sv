@@ -3,8 +3,8 @@
 module eq_tile_error
   import eq_pkg::*;
 (
-  input  logic stage11_clock,
-  input  logic stage12_clock,
+  input  logic state_clock,
+  input  logic output_clock,
   input  logic [1:0] state_in,
   input  logic [1:0] pick_lane,
   input  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y,
@@ -41,31 +41,31 @@ module eq_tile_error
     return (count << 1) - GRAD_WIDTH'(TILE_LANES);
   endfunction
 
-  // stage 11 capture
-  logic [1:0] state_s11;
-  logic [1:0] pick_s11;
-  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_s11;
-  logic [COEF_WIDTH-1:0] dfe_tap_s11;
-  logic [COEF_WIDTH-1:0] level_s11;
-  logic [FFE_TAPS+TILE_LANES-2:0] sign_s11;
-  logic [PAM_LEVELS-1:0][TILE_LANES-1:0][1:0] candidates_s11;
+  // state capture
+  logic [1:0] state_q;
+  logic [1:0] pick_q;
+  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y_q;
+  logic [COEF_WIDTH-1:0] dfe_tap_q;
+  logic [COEF_WIDTH-1:0] level_q;
+  logic [FFE_TAPS+TILE_LANES-2:0] sign_q;
+  logic [PAM_LEVELS-1:0][TILE_LANES-1:0][1:0] candidates_q;
 
-  always_ff @(posedge stage11_clock) begin
-    state_s11 <= state_in;
-    pick_s11 <= pick_lane;
-    y_s11 <= y;
-    dfe_tap_s11 <= dfe_tap;
-    level_s11 <= level;
-    sign_s11 <= sample_sign;
-    candidates_s11 <= candidates;
+  always_ff @(posedge state_clock) begin
+    state_q <= state_in;
+    pick_q <= pick_lane;
+    y_q <= y;
+    dfe_tap_q <= dfe_tap;
+    level_q <= level;
+    sign_q <= sample_sign;
+    candidates_q <= candidates;
   end
 
   // decisions and previous decisions
   logic [TILE_LANES-1:0][1:0] decision;
   logic [TILE_LANES-1:0][1:0] previous;
 
-  assign decision = candidates_s11[state_s11];
-  assign previous = {decision[TILE_LANES-2:0], state_s11};
+  assign decision = candidates_q[state_q];
+  assign previous = {decision[TILE_LANES-2:0], state_q};
 
   // errors y - b*a(previous) - A*a(decision)
   logic [ERROR_WIDTH-1:0] dfe_single;
@@ -76,13 +76,13 @@ module eq_tile_error
   logic [TILE_LANES-1:0] error_negative;
   logic [TILE_LANES-1:0][BIN_WIDTH-1:0] clipped;
 
-  assign dfe_single = ERROR_WIDTH'($signed(dfe_tap_s11));
+  assign dfe_single = ERROR_WIDTH'($signed(dfe_tap_q));
   assign dfe_triple = 3 * dfe_single;
-  assign level_single = ERROR_WIDTH'(level_s11);
+  assign level_single = ERROR_WIDTH'(level_q);
   assign level_triple = 3 * level_single;
 
   for (genvar lane = 0; lane < TILE_LANES; lane++) begin : lane_error
-    assign error[lane] = ERROR_WIDTH'($signed(y_s11[lane]))
+    assign error[lane] = ERROR_WIDTH'($signed(y_q[lane]))
                        - scaled(previous[lane], dfe_single, dfe_triple)
                        - scaled(decision[lane], level_single, level_triple);
     assign error_negative[lane] = error[lane][ERROR_WIDTH-1];
@@ -99,7 +99,7 @@ module eq_tile_error
     logic [TILE_LANES-1:0] differs;
 
     for (genvar lane = 0; lane < TILE_LANES; lane++) begin : tap_lane
-      assign differs[lane] = error_negative[lane] ^ sign_s11[FFE_TAPS-1-tap+lane];
+      assign differs[lane] = error_negative[lane] ^ sign_q[FFE_TAPS-1-tap+lane];
     end
 
     assign gradient[tap] = sign_sum(differs);
@@ -113,10 +113,10 @@ module eq_tile_error
 
   assign gradient[FFE_TAPS] = sign_sum(dfe_agrees);
 
-  always_ff @(posedge stage12_clock) begin
+  always_ff @(posedge output_clock) begin
     grad_out <= gradient;
-    pick_error <= clipped[pick_s11];
-    pick_level <= decision[pick_s11];
+    pick_error <= clipped[pick_q];
+    pick_level <= decision[pick_q];
   end
 
 endmodule

@@ -3,7 +3,7 @@
 module eq_tile_multiplier
   import eq_pkg::*;
 (
-  input  logic stage4_clock,
+  input  logic product_clock,
   input  logic [GROUPS-1:0] low_clock,
   input  logic [FFE_TAPS-1:0][SAMPLE_WIDTH-1:0] high_sample,
   input  logic [FFE_TAPS-1:0][SAMPLE_WIDTH-1:0] low_sample,
@@ -24,12 +24,12 @@ module eq_tile_multiplier
     assign high_next = $signed(high_sample[tap]) * $signed(high_nibble[tap]);
     assign low_next = $signed(low_sample[tap]) * $signed({1'b0, low_nibble[tap]});
 
-    always_ff @(posedge stage4_clock) begin
+    always_ff @(posedge product_clock) begin
       high_q <= high_next;
     end
 
     if (GROUP == NO_GROUP) begin : main
-      always_ff @(posedge stage4_clock) begin
+      always_ff @(posedge product_clock) begin
         low_q <= low_next;
       end
     end else begin : grouped

@@ -3,9 +3,9 @@
 module eq_tile_slicer
   import eq_pkg::*;
 (
-  input  logic stage6_clock,
-  input  logic stage7_clock,
-  input  logic stage8_clock,
+  input  logic threshold_clock,
+  input  logic decision_clock,
+  input  logic output_clock,
   input  logic [COEF_WIDTH-1:0] dfe_tap,
   input  logic [COEF_WIDTH-1:0] level,
   input  logic [TILE_LANES-1:0][Y_WIDTH-1:0] y,
@@ -18,7 +18,7 @@ module eq_tile_slicer
   // thresholds b*a(p) - 2A, b*a(p), b*a(p) + 2A
   logic signed [THRESHOLD_WIDTH-1:0] spread;
   logic [PAM_LEVELS-1:0][2:0][THRESHOLD_WIDTH-1:0] threshold_next;
-  logic [PAM_LEVELS-1:0][2:0][THRESHOLD_WIDTH-1:0] threshold_s6;
+  logic [PAM_LEVELS-1:0][2:0][THRESHOLD_WIDTH-1:0] threshold_q;
 
   assign spread = THRESHOLD_WIDTH'({level, 1'b0});
 
@@ -33,28 +33,28 @@ module eq_tile_slicer
     assign threshold_next[previous][2] = center + spread;
   end
 
-  always_ff @(posedge stage6_clock) begin
-    threshold_s6 <= threshold_next;
+  always_ff @(posedge threshold_clock) begin
+    threshold_q <= threshold_next;
   end
 
   // candidate decisions per lane and previous symbol
   logic [TILE_LANES-1:0][PAM_LEVELS-1:0][1:0] decision_next;
-  logic [TILE_LANES-1:0][PAM_LEVELS-1:0][1:0] decision_s7;
+  logic [TILE_LANES-1:0][PAM_LEVELS-1:0][1:0] decision_q;
 
   for (genvar lane = 0; lane < TILE_LANES; lane++) begin : slice_lane
     for (genvar previous = 0; previous < PAM_LEVELS; previous++) begin : slice_previous
       logic [2:0] above;
 
       for (genvar i = 0; i < 3; i++) begin : compare
-        assign above[i] = $signed(THRESHOLD_WIDTH'($signed(y[lane]))) >= $signed(threshold_s6[previous][i]);
+        assign above[i] = $signed(THRESHOLD_WIDTH'($signed(y[lane]))) >= $signed(threshold_q[previous][i]);
       end
 
       assign decision_next[lane][previous] = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
     end
   end
 
-  always_ff @(posedge stage7_clock) begin
-    decision_s7 <= decision_next;
+  always_ff @(posedge decision_clock) begin
+    decision_q <= decision_next;
   end
 
   // chain the lanes for each incoming state
@@ -66,9 +66,9 @@ module eq_tile_slicer
       logic [1:0] symbol;
 
       if (lane == 0) begin : first
-        assign symbol = decision_s7[0][state];
+        assign symbol = decision_q[0][state];
       end else begin : next
-        assign symbol = decision_s7[lane][chain[state].step[lane-1].symbol];
+        assign symbol = decision_q[lane][chain[state].step[lane-1].symbol];
       end
 
       assign cand_next[state][lane] = symbol;
@@ -77,7 +77,7 @@ module eq_tile_slicer
     assign map_next[state] = step[TILE_LANES-1].symbol;
   end
 
-  always_ff @(posedge stage8_clock) begin
+  always_ff @(posedge output_clock) begin
     map_out <= map_next;
     cand_out <= cand_next;
   end

@@ -1,10 +1,10 @@
-// FFE sum of one lane, carry-save at stage 5, rounded and saturated at stage 6
+// FFE sum of one lane, carry-save, then rounded and saturated a stage later
 
 module eq_tile_sum
   import eq_pkg::*;
 (
-  input  logic stage5_clock,
-  input  logic stage6_clock,
+  input  logic sum_clock,
+  input  logic y_clock,
   input  logic [GROUPS-1:0] reduced,
   input  logic [FFE_TAPS-1:0][PRODUCT_WIDTH-1:0] high_product,
   input  logic [FFE_TAPS-1:0][PRODUCT_WIDTH-1:0] low_product,
@@ -50,8 +50,8 @@ module eq_tile_sum
   // carry-save tree
   logic [SUM_WIDTH-1:0] partial_sum;
   logic [SUM_WIDTH-1:0] partial_carry;
-  logic [SUM_WIDTH-1:0] sum_s5;
-  logic [SUM_WIDTH-1:0] carry_s5;
+  logic [SUM_WIDTH-1:0] sum_q;
+  logic [SUM_WIDTH-1:0] carry_q;
 
   eq_tile_compressor #(
     .OPERANDS (OPERANDS),
@@ -62,9 +62,9 @@ module eq_tile_sum
     .carry   (partial_carry)
   );
 
-  always_ff @(posedge stage5_clock) begin
-    sum_s5 <= partial_sum;
-    carry_s5 <= partial_carry;
+  always_ff @(posedge sum_clock) begin
+    sum_q <= partial_sum;
+    carry_q <= partial_carry;
   end
 
   // resolve, round and saturate
@@ -72,11 +72,11 @@ module eq_tile_sum
   logic in_range;
   logic [Y_WIDTH-1:0] y_next;
 
-  assign rounded = ROUNDED_WIDTH'((sum_s5 + carry_s5) >> ROUND_SHIFT);
+  assign rounded = ROUNDED_WIDTH'((sum_q + carry_q) >> ROUND_SHIFT);
   assign in_range = (&rounded[ROUNDED_WIDTH-1:Y_WIDTH-1]) | ~(|rounded[ROUNDED_WIDTH-1:Y_WIDTH-1]);
   assign y_next = in_range ? rounded[Y_WIDTH-1:0] : {rounded[ROUNDED_WIDTH-1], {(Y_WIDTH-1){~rounded[ROUNDED_WIDTH-1]}}};
 
-  always_ff @(posedge stage6_clock) begin
+  always_ff @(posedge y_clock) begin
     y <= y_next;
   end
 

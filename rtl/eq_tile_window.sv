@@ -1,26 +1,24 @@
-// Sample window of one tile, link captures and low-segment operand copies
+// Sample window of one tile, link hops and low-segment operand copies
 
 module eq_tile_window
   import eq_pkg::*;
 (
-  input  logic stage1_clock,
-  input  logic stage2_clock,
-  input  logic stage3_clock,
+  input  logic [LINK_HOPS+1:1] stage_clock,
   input  logic [GROUPS-1:0] isolation_clock,
   input  logic [SMP_BUS-1:0] smp_data,
-  input  logic [SMP_BUS-1:0] link_near_in,
-  input  logic [SMP_BUS-1:0] link_far_in,
-  output logic [SMP_BUS-1:0] link_near_out,
-  output logic [SMP_BUS-1:0] link_far_out,
+  input  logic [LINK_HOPS-1:0][SMP_BUS-1:0] link_in,
+  output logic [LINK_HOPS-1:0][SMP_BUS-1:0] link_out,
   output logic [TILE_LANES-1:0][FFE_TAPS-1:0][SAMPLE_WIDTH-1:0] high_sample,
   output logic [TILE_LANES-1:0][FFE_TAPS-1:0][SAMPLE_WIDTH-1:0] low_sample,
   output logic [FFE_TAPS+TILE_LANES-2:0] sample_sign
 );
 
   // Window index i holds the sample FFE_TAPS - 1 - i before lane 0, so lane j and tap k
-  // read index FFE_TAPS - 1 - k + j. With fewer than nine taps the oldest far lanes go unread.
+  // read index FFE_TAPS - 1 - k + j. Lanes of the oldest hop that no tap reaches are
+  // left out of the window.
   localparam int SPAN = FFE_TAPS + TILE_LANES - 1;
   localparam int SKIPPED = WINDOW - SPAN;
+  localparam int WINDOW_STAGE = LINK_HOPS + 1;
 
   function automatic int nearest_tap(input int group);
     int nearest;
@@ -44,32 +42,41 @@ module eq_tile_window
     return farthest;
   endfunction
 
-  // own samples and near link
-  logic [SMP_BUS-1:0] own_s1;
-  logic [SMP_BUS-1:0] own_s2;
-  logic [SMP_BUS-1:0] near_s2;
-
-  always_ff @(posedge stage1_clock) begin
-    own_s1 <= smp_data;
-  end
-
-  always_ff @(posedge stage2_clock) begin
-    own_s2 <= own_s1;
-    near_s2 <= link_near_in;
-  end
-
-  assign link_near_out = own_s1;
-  assign link_far_out = near_s2;
-
-  // aligned window
+  // own samples and link hops
+  logic [LINK_HOPS:0][SMP_BUS-1:0] entering;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WINDOW-1:0][SAMPLE_WIDTH-1:0] arriving;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  assign entering = {link_in, smp_data};
+
+  // Source 0 is the tile's own word and source h + 1 the word of hop h. Source q enters
+  // at stage q + 1 and is held until the window. The oldest hop goes straight into it.
+  for (genvar source = 0; source < LINK_HOPS; source++) begin : source_hold
+    for (genvar stage = source + 1; stage <= LINK_HOPS; stage++) begin : hold_stage
+      logic [SMP_BUS-1:0] held;
+
+      if (stage == source + 1) begin : capture
+        always_ff @(posedge stage_clock[stage]) begin
+          held <= entering[source];
+        end
+      end else begin : delay
+        always_ff @(posedge stage_clock[stage]) begin
+          held <= hold_stage[stage-1].held;
+        end
+      end
+    end
+
+    assign link_out[source] = hold_stage[source+1].held;
+    assign arriving[TILE_LANES*(LINK_HOPS-source) +: TILE_LANES] = hold_stage[LINK_HOPS].held;
+  end
+
+  assign arriving[TILE_LANES-1:0] = entering[LINK_HOPS];
+
+  // aligned window
   logic [SPAN-1:0][SAMPLE_WIDTH-1:0] window;
 
-  assign arriving = {own_s2, near_s2, link_far_in};
-
-  always_ff @(posedge stage3_clock) begin
+  always_ff @(posedge stage_clock[WINDOW_STAGE]) begin
     window <= arriving[WINDOW-1:SKIPPED];
   end
 

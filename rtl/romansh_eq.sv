@@ -29,20 +29,24 @@ module romansh_eq
   localparam int TILE_CHAINS = TILES * TILE_SCAN_CHAINS;
   localparam int CHAIN_SEGMENTS = TILE_CHAINS / (TOP_SCAN_CHAINS - 1);
 
+  // top stages behind the tiles
+  localparam int PREFIX_STAGE = 9 + STAGE_SHIFT;
+  localparam int STATE_STAGE = 10 + STAGE_SHIFT;
+  localparam int TILE_LAST_STAGE = 12 + STAGE_SHIFT;
+  localparam int OP_STAGE = 13 + STAGE_SHIFT;
+  localparam int LAST_STAGE = 15 + STAGE_SHIFT;
+
   logic compute_rst_n;
-  logic [14:0] valid;
+  logic [LAST_STAGE-1:0] valid;
   logic [1:0] reset_hold;
   logic tile_clock_enable;
   logic [TILES-1:0] tile_clk;
   logic [LANES*SAMPLE_WIDTH-1:0] sample;
-  logic [SMP_BUS-1:0] wrap_near;
-  logic [SMP_BUS-1:0] wrap_far;
+  logic [LINK_HOPS-1:0][SMP_BUS-1:0] wrap;
 
   // tile buses
-  logic [SMP_BUS-1:0] link_near_in [TILES];
-  logic [SMP_BUS-1:0] link_far_in [TILES];
-  logic [SMP_BUS-1:0] link_near_out [TILES];
-  logic [SMP_BUS-1:0] link_far_out [TILES];
+  logic [LINK_HOPS-1:0][SMP_BUS-1:0] link_in [TILES];
+  logic [LINK_HOPS-1:0][SMP_BUS-1:0] link_out [TILES];
   logic [MAP_BUS-1:0] map_out [TILES];
   logic [CAND_BUS-1:0] cand_out [TILES];
   logic [1:0] state_in [TILES];
@@ -110,11 +114,11 @@ module romansh_eq
     if (!compute_rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[13:0], adc_valid};
+      valid <= {valid[LAST_STAGE-2:0], adc_valid};
     end
   end
 
-  assign dec_valid = valid[10];
+  assign dec_valid = valid[STATE_STAGE];
 
   // stage 0
   always_ff @(posedge clk) begin
@@ -123,27 +127,23 @@ module romansh_eq
     end
   end
 
-  // wrap register, tile 11 back to tile 0
+  // wrap register, tile 11 back to tile 0, hop h behind stage h + 1
   always_ff @(posedge clk) begin
     if (!compute_rst_n) begin
-      wrap_near <= '0;
-      wrap_far <= '0;
+      wrap <= '0;
     end else begin
-      if (valid[1]) begin
-        wrap_near <= link_near_out[TILES-1];
-      end
-      if (valid[2]) begin
-        wrap_far <= link_far_out[TILES-1];
+      for (int h = 0; h < LINK_HOPS; h++) begin
+        if (valid[h+1]) begin
+          wrap[h] <= link_out[TILES-1][h];
+        end
       end
     end
   end
 
   always_comb begin
-    link_near_in[0] = wrap_near;
-    link_far_in[0] = wrap_far;
+    link_in[0] = wrap;
     for (int i = 1; i < TILES; i++) begin
-      link_near_in[i] = link_near_out[i-1];
-      link_far_in[i] = link_far_out[i-1];
+      link_in[i] = link_out[i-1];
     end
   end
 
@@ -157,7 +157,7 @@ module romansh_eq
     end
   end
 
-  assign tile_clock_enable = !compute_rst_n || reset_hold != 0 || valid[TILES-1:0] != 0;
+  assign tile_clock_enable = !compute_rst_n || reset_hold != 0 || valid[TILE_LAST_STAGE-1:0] != 0;
 
   for (genvar i = 0; i < TILES; i++) begin : g_tile_gate
     eq_clock_gate u_gate (
@@ -189,17 +189,15 @@ module romansh_eq
     .scan_out      (chain_out[0*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[0*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[0]),
-    .link_far_in   (link_far_in[0]),
-    .link_near_out (link_near_out[0]),
-    .link_far_out  (link_far_out[0]),
+    .link_in       (link_in[0]),
+    .link_out      (link_out[0]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[0]),
     .cand_out      (cand_out[0]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[0]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[0]),
@@ -215,17 +213,15 @@ module romansh_eq
     .scan_out      (chain_out[1*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[1*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[1]),
-    .link_far_in   (link_far_in[1]),
-    .link_near_out (link_near_out[1]),
-    .link_far_out  (link_far_out[1]),
+    .link_in       (link_in[1]),
+    .link_out      (link_out[1]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[1]),
     .cand_out      (cand_out[1]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[1]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[1]),
@@ -241,17 +237,15 @@ module romansh_eq
     .scan_out      (chain_out[2*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[2*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[2]),
-    .link_far_in   (link_far_in[2]),
-    .link_near_out (link_near_out[2]),
-    .link_far_out  (link_far_out[2]),
+    .link_in       (link_in[2]),
+    .link_out      (link_out[2]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[2]),
     .cand_out      (cand_out[2]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[2]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[2]),
@@ -267,17 +261,15 @@ module romansh_eq
     .scan_out      (chain_out[3*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[3*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[3]),
-    .link_far_in   (link_far_in[3]),
-    .link_near_out (link_near_out[3]),
-    .link_far_out  (link_far_out[3]),
+    .link_in       (link_in[3]),
+    .link_out      (link_out[3]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[3]),
     .cand_out      (cand_out[3]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[3]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[3]),
@@ -293,17 +285,15 @@ module romansh_eq
     .scan_out      (chain_out[4*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[4*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[4]),
-    .link_far_in   (link_far_in[4]),
-    .link_near_out (link_near_out[4]),
-    .link_far_out  (link_far_out[4]),
+    .link_in       (link_in[4]),
+    .link_out      (link_out[4]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[4]),
     .cand_out      (cand_out[4]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[4]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[4]),
@@ -319,17 +309,15 @@ module romansh_eq
     .scan_out      (chain_out[5*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[5*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[5]),
-    .link_far_in   (link_far_in[5]),
-    .link_near_out (link_near_out[5]),
-    .link_far_out  (link_far_out[5]),
+    .link_in       (link_in[5]),
+    .link_out      (link_out[5]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[5]),
     .cand_out      (cand_out[5]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[5]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[5]),
@@ -345,17 +333,15 @@ module romansh_eq
     .scan_out      (chain_out[6*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[6*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[6]),
-    .link_far_in   (link_far_in[6]),
-    .link_near_out (link_near_out[6]),
-    .link_far_out  (link_far_out[6]),
+    .link_in       (link_in[6]),
+    .link_out      (link_out[6]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[6]),
     .cand_out      (cand_out[6]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[6]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[6]),
@@ -371,17 +357,15 @@ module romansh_eq
     .scan_out      (chain_out[7*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[7*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[7]),
-    .link_far_in   (link_far_in[7]),
-    .link_near_out (link_near_out[7]),
-    .link_far_out  (link_far_out[7]),
+    .link_in       (link_in[7]),
+    .link_out      (link_out[7]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[7]),
     .cand_out      (cand_out[7]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[7]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[7]),
@@ -397,17 +381,15 @@ module romansh_eq
     .scan_out      (chain_out[8*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[8*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[8]),
-    .link_far_in   (link_far_in[8]),
-    .link_near_out (link_near_out[8]),
-    .link_far_out  (link_far_out[8]),
+    .link_in       (link_in[8]),
+    .link_out      (link_out[8]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[8]),
     .cand_out      (cand_out[8]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[8]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[8]),
@@ -423,17 +405,15 @@ module romansh_eq
     .scan_out      (chain_out[9*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[9*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[9]),
-    .link_far_in   (link_far_in[9]),
-    .link_near_out (link_near_out[9]),
-    .link_far_out  (link_far_out[9]),
+    .link_in       (link_in[9]),
+    .link_out      (link_out[9]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[9]),
     .cand_out      (cand_out[9]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[9]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[9]),
@@ -449,17 +429,15 @@ module romansh_eq
     .scan_out      (chain_out[10*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[10*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[10]),
-    .link_far_in   (link_far_in[10]),
-    .link_near_out (link_near_out[10]),
-    .link_far_out  (link_far_out[10]),
+    .link_in       (link_in[10]),
+    .link_out      (link_out[10]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[10]),
     .cand_out      (cand_out[10]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[10]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[10]),
@@ -475,17 +453,15 @@ module romansh_eq
     .scan_out      (chain_out[11*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .smp_valid     (valid[0]),
     .smp_data      (sample[11*SMP_BUS +: SMP_BUS]),
-    .link_near_in  (link_near_in[11]),
-    .link_far_in   (link_far_in[11]),
-    .link_near_out (link_near_out[11]),
-    .link_far_out  (link_far_out[11]),
+    .link_in       (link_in[11]),
+    .link_out      (link_out[11]),
     .coef_taps     (coef_taps),
     .coef_dfe      (coef_dfe),
     .coef_level    (coef_level),
     .coef_reduced  (coef_reduced),
     .map_out       (map_out[11]),
     .cand_out      (cand_out[11]),
-    .state_valid   (valid[10]),
+    .state_valid   (valid[STATE_STAGE]),
     .state_in      (state_in[11]),
     .pick_lane     (pick_lane),
     .grad_out      (grad_out[11]),
@@ -493,25 +469,25 @@ module romansh_eq
     .pick_level    (pick_level[11])
   );
 
-  // stages 9 and 10
+  // prefix and state stages
   eq_map_compose u_map_compose (
     .clk          (clk),
     .rst_n        (compute_rst_n),
-    .map_valid    (valid[8]),
-    .prefix_valid (valid[9]),
+    .map_valid    (valid[PREFIX_STAGE-1]),
+    .prefix_valid (valid[PREFIX_STAGE]),
     .map_in       (map_out),
     .cand_in      (cand_out),
     .dec_data     (dec_data),
     .state_out    (state_in)
   );
 
-  // stages 13 to 15 and coefficient broadcast
+  // gradient sums, integrators and coefficient broadcast
   eq_lms u_lms (
     .clk              (clk),
     .rst_n            (compute_rst_n),
-    .grad_valid       (valid[12]),
-    .half_valid       (valid[13]),
-    .total_valid      (valid[14]),
+    .grad_valid       (valid[OP_STAGE-1]),
+    .half_valid       (valid[OP_STAGE]),
+    .total_valid      (valid[OP_STAGE+1]),
     .grad_in          (grad_out),
     .adapt            (adapt),
     .step             (step),
@@ -532,7 +508,7 @@ module romansh_eq
   eq_histogram u_histogram (
     .clk              (clk),
     .rst_n            (compute_rst_n),
-    .valid            (valid[12:0]),
+    .valid            (valid[OP_STAGE-1:0]),
     .flags            (flags),
     .pick_lane        (pick_lane),
     .pick_error       (pick_error),

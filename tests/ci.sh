@@ -40,7 +40,7 @@ step lock signoff lock
 step tile-function signoff_step build/ci/eq_tile.function signoff/eq_tile.toml --only lock,design,bench,mutants
 step top-function signoff_step build/ci/romansh_eq.function signoff/romansh_eq.toml --only lock,design,bench,mutants
 step tile-place make -s eq_tile-place THREADS="$THREADS"
-step tile-early signoff_step build/ci/eq_tile.early signoff/eq_tile.toml --early build/eq_tile/3_place.odb
+step tile-early signoff_step build/ci/eq_tile.early signoff/eq_tile.toml --early build/eq_tile/4_place.odb
 step top-early signoff_step build/ci/romansh_eq.early signoff/romansh_eq.toml --early build/romansh_eq/1_synth.v
 step floorplan-targets make -s check-targets
 

@@ -38,7 +38,7 @@ the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two le
        ``clk``, and ``rst_n`` only stops a new access from starting.
      - reset_compute
    * - DR-3
-     - The wrap register has no reset, so lanes 0 to 6 of the first word after a reset
+     - The wrap register has no reset, so lanes 0 to 8 of the first word after a reset
        read power-up history, and their decisions and gradients differ from start to
        start.
      - serious
@@ -86,19 +86,20 @@ the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two le
      - An update starts on a valid word whenever none started in the previous cycle.
      - gaps
    * - DR-10
-     - A forwarded link hop with a register next to both tile pins adds a cycle a hop,
-       13 cycles with 10 taps.
+     - A register next to both tile pins adds a cycle to every forwarded link hop. With
+       10 taps the oldest samples pass two forwarded hops, and the latency grows from 11
+       to 13 cycles, the bound itself.
      - minor
-     - The forwarded link leaves straight from the link register and crosses the tile.
+     - Every forwarded link leaves straight from its link register and crosses the tile.
      - placed timing of the link paths, workload (latency figure)
    * - DR-11
-     - The 16-operand sum with its carry-propagate add takes 776 to 922 ps before OCV
-       and does not fit one stage at LVT.
+     - With 8 taps the 16-operand sum with its carry-propagate add takes 776 to 922 ps
+       before OCV and does not fit one stage at LVT.
      - minor
-     - Products are resolved at stage 4, the sum is reduced to carry-save form with the
-       rounding constant at stage 5 and resolved at stage 6. SLVT is planned for the
+     - Products are resolved at stage 5, the sum is reduced to carry-save form with the
+       rounding constant at stage 6 and resolved at stage 7. SLVT is planned for the
        tree if placement needs it.
-     - placed SS timing of stages 4 to 6
+     - placed SS timing of stages 5 to 7
    * - DR-12
      - The first IR-drop split left the top short. A tile on its own M6 straps drops
        about 0.2%, while the top at about 1.6 W/mm2 drops about 2.7% with one source

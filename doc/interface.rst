@@ -132,7 +132,7 @@ Top chain m (0 to 7) runs through tile chains 6m to 6m+5, where tile chain 4 * t
 is chain j of that tile. In ``shift`` mode both clock ports carry a 10 ns scan clock.
 
 A word is loaded when ``adc_valid`` is 1 at a ``clk`` edge, and its decisions are
-loaded into ``dec_data`` with ``dec_valid`` = 1 at the tenth edge after it. ``dec_data``
+loaded into ``dec_data`` with ``dec_valid`` = 1 at the eleventh edge after it. ``dec_data``
 holds its value while ``dec_valid`` is 0 and has no reset.
 
 
@@ -140,8 +140,8 @@ Tile ports
 ==========
 
 Module ``eq_tile``. Every input goes to a register next to its pin and every output
-comes from a register. Only the two link outputs leave from registers away from their
-pins, because they cross the tile straight from the link registers. The stage column
+comes from a register. Only ``link_out`` leaves from registers away from its pins,
+because its hops cross the tile straight from the link registers. The stage column
 refers to the pipeline table of the specification.
 
 .. list-table::
@@ -181,22 +181,16 @@ refers to the pipeline table of the specification.
      - in
      - 28
      - top stage 0, lanes 4i to 4i+3 of tile i
-   * - ``link_near_in``
+   * - ``link_in``
      - in
-     - 28
-     - predecessor's ``link_near_out`` (tile 0: near half of the wrap register)
-   * - ``link_far_in``
-     - in
-     - 28
-     - predecessor's ``link_far_out`` (tile 0: far half of the wrap register)
-   * - ``link_near_out``
+     - ``LINK_HOPS`` * 28
+     - hop h at ``[h]``, the predecessor's ``link_out[h]`` (tile 0: part h of the wrap
+       register)
+   * - ``link_out``
      - out
-     - 28
-     - stage-1 register, the tile's own samples
-   * - ``link_far_out``
-     - out
-     - 28
-     - stage-2 near register, the predecessor's samples
+     - ``LINK_HOPS`` * 28
+     - stage-(h+1) register at ``[h]``, the samples of the tile h places up the ring
+       (h = 0 the tile's own)
    * - ``coef_taps``
      - in
      - 8 * ``FFE_TAPS``
@@ -216,37 +210,39 @@ refers to the pipeline table of the specification.
    * - ``map_out``
      - out
      - 8
-     - stage 8, outgoing state for incoming state s at ``[2s+1:2s]``
+     - stage 9, outgoing state for incoming state s at ``[2s+1:2s]``
    * - ``cand_out``
      - out
      - 32
-     - stage 8, decision of lane j for incoming state s at ``[8s+2j+1:8s+2j]``
+     - stage 9, decision of lane j for incoming state s at ``[8s+2j+1:8s+2j]``
    * - ``state_valid``
      - in
      - 1
-     - top stage-10 valid
+     - top stage-11 valid
    * - ``state_in``
      - in
      - 2
-     - top stage 10, incoming state of this tile
+     - top stage 11, incoming state of this tile
    * - ``pick_lane``
      - in
      - 2
-     - top stage 10, lane to report for the histograms
+     - top stage 11, lane to report for the histograms
    * - ``grad_out``
      - out
      - 4 * (``FFE_TAPS`` + 1)
-     - stage 12, g_k at ``[4k+3:4k]``, g_b in the top nibble
+     - stage 13, g_k at ``[4k+3:4k]``, g_b in the top nibble
    * - ``pick_error``
      - out
      - 8
-     - stage 12, e8 of lane ``pick_lane``
+     - stage 13, e8 of lane ``pick_lane``
    * - ``pick_level``
      - out
      - 2
-     - stage 12, decision d of lane ``pick_lane``
+     - stage 13, decision d of lane ``pick_lane``
 
-With 8 taps ``coef_taps`` is 64 bits and ``grad_out`` 36 bits. The coefficient and flag
+The link ports are declared ``[LINK_HOPS-1:0][27:0]``, so entry h is at bits
+``[28h+27:28h]`` of the flat vector. With 10 taps each link port is 84 bits,
+``coef_taps`` is 80 bits and ``grad_out`` 44 bits. The coefficient and flag
 inputs are registered on every edge of the tile clock. The wrap register at the top
 feeds tile 0 and resets to zero.
 
@@ -306,7 +302,7 @@ Register map
      -
      - [15:8]
      - ``FFE_TAPS``
-     - 8
+     - 10
    * -
      -
      -
@@ -458,7 +454,8 @@ Register map
      - count of bin ``bin`` (0 to 255) of histogram d (0 to 3)
      - not reset
 
-With 8 taps ``ID`` reads 32'h5245_0801, and addresses 0x018 to 0x01E are unmapped.
+With 10 taps ``ID`` reads 32'h5245_0A01, ``TAP`` 0 to 9 are at 0x010 to 0x019, and
+addresses 0x01A to 0x01E are unmapped.
 
 ``TAP`` and ``DFE`` read the 20-bit integrator sign-extended to 32 bits, and a write
 takes ``cfg_wdata[19:0]``. The coefficient in use is bits [19:12]. For example, a write
@@ -513,14 +510,14 @@ and a testbench must accept either outcome.
      - The read returns a count that includes every update started before it and none
        started after it.
    * - Change of F (controller step or manual write) against words in flight
-     - Each word keeps the flags it was loaded with, which are F as it stood after the
-       word's load edge. A word is summed wholly at its own precision, and its
+     - Each word keeps its own flags, which are F as it stood after the edge that follows
+       the word's load edge. A word is summed wholly at its own precision, and its
        histogram update carries its own level. The integrator freeze uses the current F
        at the update edge.
    * - Write to ``CONTROL`` that changes ``manual`` from 1 to 0
      - At that edge F goes to 0, the stack empties and the interval, tail and swing
-       counts and the hold timer are cleared. Words loaded from that edge on run at
-       8 bits. Updates of words still in flight at another level do not count. Whether an
+       counts and the hold timer are cleared. Words loaded from the edge before it on run
+       at 8 bits. Updates of words still in flight at another level do not count. Whether an
        update at the edge of the write is counted after the clear is free.
    * - Write to ``CONTROL`` that sets ``manual`` to 1
      - F takes ``manual_flags`` at that edge, the controller freezes and nothing is
@@ -528,7 +525,7 @@ and a testbench must accept either outcome.
    * - Write to ``manual_flags`` while ``manual`` is 1
      - F follows at the edge of the write, and words take it as any change of F.
    * - Write to ``LEVEL`` or to an integrator during traffic
-     - A write at edge E is first used by the word loaded at edge E - 1, in all 48 lanes.
+     - A write at edge E is first used by the word loaded at edge E - 2, in all 48 lanes.
 
 
 Resets at the register port

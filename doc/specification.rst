@@ -26,8 +26,11 @@ form slicer errors and gradient terms, which return to the top's integrators and
 histograms. The precision controller watches the histogram updates and moves three tap
 groups between 8-bit and 4-bit coefficients to save power when the signal allows it.
 
-The FFE length is the package parameter ``FFE_TAPS`` in ``eq_pkg``. It is set to 8 and
-is never overridden per instance.
+The FFE length is the package parameter ``FFE_TAPS`` in ``eq_pkg``. It is set to 10 and
+is never overridden per instance. The first synthesis and placement of the tile at 8 taps
+(run record "Tile trial placement") placed 17,380 cells, far below the 26,000 cells of the
+tile on which the block's size is based. Ten taps, the largest length the requirements
+accept, comes nearest.
 
 
 Number formats
@@ -194,6 +197,12 @@ therefore holds the last valid word before the gap, as if the gap were not there
 every register that a valid word reads was written by an earlier valid word or by
 reset.
 
+The table gives the stages at 10 taps, which are the design's. The third link hop adds
+one stage before the window, and in the RTL the window is at stage 3 + ``STAGE_SHIFT``.
+With 6 to 9 taps two hops suffice, so the window is one stage earlier (stage 3), every
+later stage and edge in this specification is one earlier too, and the latency is 10. The
+loop delays counted in words do not change.
+
 .. list-table:: Pipeline of word t
    :header-rows: 1
    :widths: 10 8 82
@@ -212,50 +221,54 @@ reset.
      - stage 2, link capture of the predecessor's samples, own samples delayed
    * - c_t+3
      - tile
-     - stage 3, link capture of the second predecessor's samples with the operand
-       window aligned, the word's flags and the low-segment operand copies
+     - stage 3, link capture of the second predecessor's samples, earlier samples
+       delayed
    * - c_t+4
      - tile
-     - stage 4, segment products resolved, b and A captured with the word
+     - stage 4, link capture of the third predecessor's samples with the operand window
+       aligned, the word's flags and the low-segment operand copies
    * - c_t+5
      - tile
-     - stage 5, FFE sum in carry-save form with the rounding constant 16
+     - stage 5, segment products resolved, b and A captured with the word
    * - c_t+6
      - tile
-     - stage 6, y resolved, rounded and saturated, and the 12 slicer thresholds from b
-       and A
+     - stage 6, FFE sum in carry-save form with the rounding constant 16
    * - c_t+7
      - tile
-     - stage 7, four candidate decisions a lane
+     - stage 7, y resolved, rounded and saturated, and the 12 slicer thresholds from b
+       and A
    * - c_t+8
      - tile
-     - stage 8, tile output register (``map_out``, ``cand_out``)
+     - stage 8, four candidate decisions a lane
    * - c_t+9
-     - top
-     - stage 9, prefix maps P_1 to P_12, candidate sets held
+     - tile
+     - stage 9, tile output register (``map_out``, ``cand_out``)
    * - c_t+10
      - top
-     - stage 10, block state S, ``dec_data``, ``dec_valid``, the incoming state of every
-       tile and the pick lane
+     - stage 10, prefix maps P_1 to P_12, candidate sets held
    * - c_t+11
-     - tile
-     - stage 11, ``state_in`` and ``pick_lane`` captured
+     - top
+     - stage 11, block state S, ``dec_data``, ``dec_valid``, the incoming state of every
+       tile and the pick lane
    * - c_t+12
      - tile
-     - stage 12, tile output registers ``grad_out``, ``pick_error``, ``pick_level``
+     - stage 12, ``state_in`` and ``pick_lane`` captured
    * - c_t+13
-     - top
-     - stage 13, gradient partial sums and the histogram operation register
+     - tile
+     - stage 13, tile output registers ``grad_out``, ``pick_error``, ``pick_level``
    * - c_t+14
      - top
-     - stage 14, gradient totals G, SRAM read of an update started at stage 13, the
-       controller acts on that update
+     - stage 14, gradient partial sums and the histogram operation register
    * - c_t+15
      - top
-     - stage 15, integrators updated, SRAM write of the count plus one
+     - stage 15, gradient totals G, SRAM read of an update started at stage 14, the
+       controller acts on that update
+   * - c_t+16
+     - top
+     - stage 16, integrators updated, SRAM write of the count plus one
 
-The latency from the sample input register to the decision output register is 10
-cycles (stage 0 to stage 10), against the bound of 13. The bench's workload run reports
+The latency from the sample input register to the decision output register is 11
+cycles (stage 0 to stage 11), against the bound of 13. The bench's workload run reports
 it as ``FIGURE latency_cycles``. The two spare stages are kept for timing fixes found at
 placement.
 
@@ -272,15 +285,15 @@ what the reference model needs.
      - Value used by word t
      - Path
    * - flags
-     - controller flag register F as it stands after edge c_t
+     - controller flag register F as it stands after edge c_t+1
      - F, top broadcast register, tile input register, captured with the word at
-       stage 3
+       stage 4
    * - c_k, b
-     - integrators' upper bytes as they stand after edge c_t+1
-     - top broadcast register, tile coefficient input register, used from stage 3 to
-       stage 4 (b is captured with the word at stage 4 and travels with it to stage 12)
+     - integrators' upper bytes as they stand after edge c_t+2
+     - top broadcast register, tile coefficient input register, used from stage 4 to
+       stage 5 (b is captured with the word at stage 5 and travels with it to stage 13)
    * - A
-     - ``LEVEL`` register as it stands after edge c_t+1
+     - ``LEVEL`` register as it stands after edge c_t+2
      - as b
 
 F has one bit per group, and 1 means the group is at 4-bit. The level of a word is the
@@ -291,31 +304,68 @@ coefficients and flags on the same word.
 
 A word is summed either wholly at 8 bits or wholly at 4 bits in each group, because its
 flags are fixed when its operands are loaded and travel with it. A register write at
-edge E to an integrator or to ``LEVEL`` is first used by the word with c_t = E - 1, and
-a change of F at edge E by the word loaded at E.
+edge E to an integrator or to ``LEVEL`` is first used by the word with c_t = E - 2, and
+a change of F at edge E by the word with c_t = E - 1.
 
 
 Ring link and tap groups
 ========================
 
-A lane needs the ``FFE_TAPS`` - 1 samples before it. For the first lanes of a tile these
-lie in the two preceding tiles, so each tile forwards its own four samples
-(``link_near_out``, the stage-1 register) and the latest samples it received from its
-predecessor (``link_far_out``, the stage-2 near register). Both leave straight from
-their registers and cross the tile to its far edge, so every hop runs register to
-register in one cycle. Each tile delays its own samples until the second predecessor's
-samples arrive.
+A lane needs the ``FFE_TAPS`` - 1 samples before it. With 10 taps lane 0 of a tile needs
+x(n-9), which lies in the third preceding tile, so the ring has ``LINK_HOPS`` = 3 hops.
+The package derives the hop count, the stage shift and the window size from the FFE
+length (integer division):
 
-At stage 3 tile i holds a window of 12 samples: far (m = 0 to 3, lanes 4i-8 to 4i-5),
-near (m = 4 to 7) and own (m = 8 to 11). Lane j and tap k use window sample
-m = 8 + j - k. Lane 0 with k = 8 reaches m = 0, so two hops serve up to 9 taps.
+::
+
+   LINK_HOPS   = (FFE_TAPS + 2) / 4
+   STAGE_SHIFT = LINK_HOPS - 2
+   WINDOW      = 4 * (LINK_HOPS + 1)
+
+The link ports are packed arrays with one 28-bit entry per hop. ``link_in[h]`` carries
+the samples of the tile h + 1 places up the ring, so hop 0 brings the predecessor's own
+samples, hop 1 the second predecessor's and hop 2 the third predecessor's.
+``link_out[h]`` is the tile's register of stage h + 1. It holds the tile's own samples
+for h = 0 (the tile input register), the predecessor's for h = 1 and the second
+predecessor's for h = 2, and it drives ``link_in[h]`` of the successor. The capture of
+``link_in[h]`` loads at stage h + 2 on the valid bit of stage h + 1, so the oldest hop
+goes straight into the window. Every link output leaves straight from its register and
+crosses the tile to its far edge, so every hop runs register to register in one cycle.
+Each tile delays its own samples and those of the nearer hops until the oldest hop
+arrives.
+
+At stage 4 tile i holds a window of ``WINDOW`` = 16 samples.
+
+.. list-table:: Window of tile i at 10 taps
+   :header-rows: 1
+
+   * - m
+     - Source
+     - Lanes
+   * - 0 to 3
+     - hop 2, third predecessor
+     - 4i-12 to 4i-9
+   * - 4 to 7
+     - hop 1, second predecessor
+     - 4i-8 to 4i-5
+   * - 8 to 11
+     - hop 0, predecessor
+     - 4i-4 to 4i-1
+   * - 12 to 15
+     - own samples
+     - 4i to 4i+3
+
+Lane j and tap k use window sample m = ``WINDOW`` - 4 + j - k, which is m = 12 + j - k
+at 10 taps. Lane 0 with k = 9 reaches m = 3, so samples 0 to 2 are never read and are
+not stored. With two hops the window holds 12 samples, and the oldest hop brings the
+second predecessor's samples.
 
 Tile 0 takes its link inputs from tile 11 through the wrap register at the top. The
 wrap register adds one cycle, which makes the view of tile 0 one word older, as it must
-be. Its near half loads tile 11's ``link_near_out`` when the top's stage-1 valid shadow
-is 1, and its far half loads tile 11's ``link_far_out`` when the stage-2 shadow is 1.
-Both halves reset to zero, so the first word after a reset sees zero history, exactly
-like the model. With 8 taps, lanes 0 to 6 of the first word read the wrap register.
+be. It has one part per hop. Part h loads tile 11's ``link_out[h]`` when the top's
+stage-(h+1) valid shadow is 1 and drives ``link_in[h]`` of tile 0. Every part resets to
+zero, so the first word after a reset sees zero history, exactly like the model. With
+10 taps, lanes 0 to 8 of the first word read the wrap register.
 
 The taps fall into three groups by their distance from the main cursor. The main tap
 has no group.
@@ -360,35 +410,33 @@ has no group.
      - 3
      - 11
 
-The requirements accept 6 to 10 taps after trial synthesis. Ten taps would need a third
-link hop, one more pipeline stage and a latency of 11, still within 13. We built the
-design for 6 to 9 taps with two hops, and ``FFE_TAPS`` is 8. The function
-``eq_pkg::tap_group`` gives the group of a tap.
+The RTL and the model are written with ``LINK_HOPS``, ``STAGE_SHIFT`` and ``WINDOW``, so
+they hold for every length from 6 to 10 taps that the requirements accept. The function ``eq_pkg::tap_group`` gives the group of a tap.
 
 
 Map composition and block state
 ===============================
 
-At stage 8 each tile chains its four lanes for every incoming state s from 0 to 3. Lane
+At stage 9 each tile chains its four lanes for every incoming state s from 0 to 3. Lane
 0 uses p = s, and lane j uses the decision of lane j-1. The four decisions form the
 candidate set s, and the decision of lane 3 is the outgoing state map[s]. The tile
 sends ``map_out[2s+1:2s]`` = map[s] and ``cand_out[8s+2j+1:8s+2j]`` = decision of lane
 j given s.
 
-At stage 9 the top forms the prefix maps P_i = map_(i-1) o ... o map_0 for i = 1 to 12
+At stage 10 the top forms the prefix maps P_i = map_(i-1) o ... o map_0 for i = 1 to 12
 in a tree. P_i[s] is the incoming state of tile i when tile 0's incoming state is s, and
-P_0 is the identity. At stage 10, when the stage-9 valid bit is 1, the top loads
+P_0 is the identity. At stage 11, when the stage-10 valid bit is 1, the top loads
 
 - s_i = P_i[S] as the incoming state of tile i (``state_in``),
 - ``cand_i[s_i]`` into the lanes of tile i in ``dec_data``,
 - S with P_12[S].
 
-``dec_valid`` follows the stage-9 valid bit. ``dec_data`` and ``state_in`` hold their
+``dec_valid`` follows the stage-10 valid bit. ``dec_data`` and ``state_in`` hold their
 values while no valid word arrives, and ``dec_data`` has no reset. S resets to 0.
 
 The block state is a 2-bit register behind a four-way select, and it must close in one
 cycle, because S of word t+1 depends on S of word t. Everything heavy is in the prefix
-tree of stage 9, which does not depend on S. For example, if every lane of tile 0
+tree of stage 10, which does not depend on S. For example, if every lane of tile 0
 decides 3 whatever came before, map_0 is constant 3, P_1 is constant 3, and tile 1 sees
 state 3 for every S.
 
@@ -401,7 +449,7 @@ coefficient is the upper byte I[19:12]. After reset every integrator is 0 except
 I_CURSOR = 32 * 4096 (20'h20000), which gives the main tap unity gain.
 
 The gradient terms of the twelve tiles are summed in a pipelined tree into G_k and G_b
-(-48 to 48). For every valid word t the integrators then take, at edge c_t+15,
+(-48 to 48). For every valid word t the integrators then take, at edge c_t+16,
 
 ::
 
@@ -413,8 +461,8 @@ its group's flag in the current F is 1. The main tap and b have no group. Freezi
 tap while its group is at 4 bits means that stepping back up restores the coefficient
 it had, instead of one that drifted while the tap was used as a multiple of 16.
 
-The loop delay is exact. The update of word t is written at edge c_t+15, and word u
-reads the integrators as they stand after c_u+1, so the update is first used by the
+The loop delay is exact. The update of word t is written at edge c_t+16, and word u
+reads the integrators as they stand after c_u+2, so the update is first used by the
 word with c_u = c_t+14. In continuous traffic that is word t+14, and in general it is
 any word loaded 14 or more cycles after word t. The 13 words between use older
 coefficients.
@@ -434,9 +482,9 @@ Slots
 -----
 
 An update needs a read and a write, so updates start at most every other cycle. The slot
-rule is computed at stage 10 and delayed with the word to stage 13. Word t gets a slot
-when it is valid and the word at stage 10 in the previous cycle did not get one
-(``slot10 <- v9 & ~slot10``). In continuous traffic every other word gets a slot. With
+rule is computed at stage 11 and delayed with the word to stage 14. Word t gets a slot
+when it is valid and the word at stage 11 in the previous cycle did not get one
+(``slot11 <- v10 & ~slot11``). In continuous traffic every other word gets a slot. With
 a one-word gap after every word, every valid word gets a slot.
 
 .. list-table:: Slot example
@@ -475,8 +523,8 @@ Pick
 
 The pick index r (0 to 47, reset 0) rotates over the lanes. The word with a slot picks
 lane r, which is lane r % 4 of tile r / 4, and r then advances to (r + 1) mod 48. The
-top sends ``pick_lane`` = r % 4 to all tiles at stage 10 and keeps r / 4 with the word
-to stage 13, where it selects that tile's ``pick_error`` and ``pick_level``. In
+top sends ``pick_lane`` = r % 4 to all tiles at stage 11 and keeps r / 4 with the word
+to stage 14, where it selects that tile's ``pick_error`` and ``pick_level``. In
 continuous traffic each lane is picked once every 96 words.
 
 The tile reports e8 = clamp(e, -128, 127). The update reads bin e8 + 128 (0 to 255) of
@@ -486,7 +534,7 @@ histogram 3. The controller's tail test uses ``|e8|`` (0 to 128).
 SRAM operations
 ---------------
 
-An operation starts when the histogram operation register loads at edge c (stage 13
+An operation starts when the histogram operation register loads at edge c (stage 14
 for an update). It reads at c+1, and an update writes the count plus one, saturating,
 at c+2. A register-port read also reads at c+1 and returns the data captured at c+2,
 and a register-port write writes at c+1. No operation may start at the edge right after
@@ -519,7 +567,7 @@ of ones in F.
 Counting
 --------
 
-Every started update reaches the controller at edge c_t+14 with the level of its word
+Every started update reaches the controller at edge c_t+15 with the level of its word
 and ``|e8|``. The update counts when ``CONTROL.auto`` is 1, ``CONTROL.manual`` is 0 and the
 word level equals L. A counted update gives interval' = interval + 1 and
 tail' = tail + 1 if ``|e8|`` >= ``MARGIN``, else tail' = tail. Then exactly one of the
@@ -611,7 +659,7 @@ the top ports is given in the Romansh-EQ interface, section "Top ports".
 
 ``clk`` enters at the spine. Each tile gets its clock from a root clock gate at the top,
 an ``ICGx1`` behind the wrapper ``eq_clock_gate``. Its enable is the reset hold or any of
-the top's shadow valid bits v0 to v11, and its test enable is ``scan_en``. The gate closes
+the top's shadow valid bits v0 to v12, and its test enable is ``scan_en``. The gate closes
 once no valid word is in that tile's pipeline and opens again when v0 is set, in time
 for the first tile edge of the next word. Inside the tile every register loads with
 its stage's valid bit, and synthesis maps these enables to ``ICGx1`` gates. The low-segment
@@ -763,7 +811,7 @@ macros take about 17 um of width and 84 um of height. The rest of the spine, abo
 4,600 um2 beside the macros, holds the top's 14,000 cells (about 1,560 um2) with room
 for the pin access of the macros and the routing that meets in the spine.
 
-A tile has 326 signal pins with 8 taps, about 1.2 per um of its 276 um edge. The outline
+A tile has 406 signal pins with 10 taps, about 1.5 per um of its 276 um edge. The outline
 is fixed at RTL freeze from the first scan-inserted netlist.
 
 Routing and power
@@ -809,9 +857,10 @@ Budgets
      - total power with all three groups at 4-bit at most 80% of full load, with 2 mW
        counted for each SRAM
 
-The heaviest stage is the carry-save sum at stage 5, about 600 ps at LVT, and SLVT is
-planned in its tree if placement needs it. A single stage that also resolved the sum
-would take 776 to 922 ps before OCV, which is why the sum is split over stages 4 to 6.
+The heaviest stage is the carry-save sum at stage 6, estimated at about 600 ps at LVT
+with 8 taps, and SLVT is planned in its tree if placement needs it. A single stage that
+also resolved the sum would take 776 to 922 ps before OCV at that length, which is why
+the sum is split over stages 5 to 7.
 The link hops cross one tile and one channel, about 80 um, in one cycle from register
 to register.
 
@@ -832,9 +881,9 @@ The budgets of the tile ports are derived in the constraints.
      - Budget
    * - ``smp_``
      - to be set with the first placed run
-   * - ``link_`` in
+   * - ``link_in``
      - to be set with the first placed run
-   * - ``link_`` out
+   * - ``link_out``
      - to be set with the first placed run
    * - ``coef_``
      - to be set with the first placed run

@@ -872,27 +872,49 @@ manual mode.
 Port budgets of the tile
 ------------------------
 
-The budgets of the tile ports are derived in the constraints.
+Every tile input comes from a register at the top or in the neighbouring tile, and every
+tile output goes to one, so each crossing is one register-to-register path of 903.3 ps.
+Less 27 ps of uncertainty that leaves 876.3 ps, or 834.6 ps of raw delay at the 5% late
+derate. A register next to its pin needs about 150 ps inside the tile (clock to output,
+port buffer, scan flop setup), so we give the outside 720 ps on every port that faces
+the top. The top then has 720 / 1.05 = 685.7 ps raw for its register, wires and logic.
+
+A link hop is different, because the link leaves from the sending tile's register and
+crosses that tile to the far edge. Link outputs get 200 ps outside and keep 676.3 ps
+inside. With the receiving tile's 720 ps input budget the two add up to 920 ps, which
+covers 876.3 ps plus 43.7 ps for the channel between the tiles. Minimum delays are zero,
+so the tile holds against any outside path on its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
-     - Budget
-   * - ``smp_``
-     - to be set with the first placed run
+     - Direction
+     - Outside budget (max, ps)
+     - Left inside the tile (ps)
+   * - ``smp_``, ``coef_``, ``state_``, ``pick_lane``, ``rst_n``
+     - input
+     - 720
+     - 156.3
    * - ``link_in``
-     - to be set with the first placed run
+     - input
+     - 720
+     - 156.3
    * - ``link_out``
-     - to be set with the first placed run
-   * - ``coef_``
-     - to be set with the first placed run
-   * - ``map_``, ``cand_``
-     - to be set with the first placed run
-   * - ``state_``, ``pick_lane``
-     - to be set with the first placed run
-   * - ``grad_``, ``pick_``
-     - to be set with the first placed run
+     - output
+     - 200
+     - 676.3
+   * - ``map_``, ``cand_``, ``grad_``, ``pick_``
+     - output
+     - 720
+     - 156.3
+   * - ``scan_``
+     - both
+     - 0 in the flow (shift runs at 10 ns with 5 ns budgets in the ``shift`` mode)
+     - whole cycle
+
+The budgets count from the mean clock arrival at the tile's registers, as the sign-off
+timing does. The top's constraints hold the other side of each split.
 
 
 References

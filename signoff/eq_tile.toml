@@ -27,3 +27,32 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the tile, derived in the specification (Port budgets of the tile)
+[[timing.port]]
+name = "link_out*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.720]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5.0

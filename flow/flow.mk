@@ -1,0 +1,67 @@
+# Physical-design flow: make LEVEL-STAGE, for example eq_tile-place
+
+THREADS ?= 4
+BUILD_ROOT ?= build
+# each level's config.mk adds itself to FLOW_LEVELS
+FLOW_LEVELS :=
+include $(wildcard flow/*/config.mk)
+
+.PHONY: FORCE
+FORCE:
+
+# Stages rerun when their inputs' contents change, whatever their dates. Each stage depends on
+# a stamp that holds the inputs' sha256 sums and is rewritten only when a sum differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+flow_common := flow/scripts/defaults.tcl
+openroad_common := $(flow_common) flow/scripts/setup.tcl flow/scripts/report.tcl
+
+# synthesis: level
+define synth_rules
+$(1)_build := $(BUILD_ROOT)/$(1)
+$(1)_env = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_build) FLOW_SDC=$$($(1)_sdc)
+
+$$($(1)_build)/.stamp/1_synth: FORCE
+	$$(call stamp,$$@,$$($(1)_rtl) $$($(1)_blackbox_rtl) flow/scripts/synth.tcl $(flow_common) flow/$(1)/config.tcl)
+
+$$($(1)_build)/1_synth.v: $$($(1)_build)/.stamp/1_synth
+	@echo "$(1): synthesis"
+	@env $$($(1)_env) FLOW_RTL="$$($(1)_rtl)" FLOW_BLACKBOX_RTL="$$($(1)_blackbox_rtl)" YOSYS_MAX_THREADS=$(THREADS) \
+	  yosys -q -l $$($(1)_build)/1_synth.log -c flow/scripts/synth.tcl > /dev/null \
+	  || (tail -20 $$($(1)_build)/1_synth.log; exit 1)
+
+.PHONY: $(1)-synth $(1)-clean
+$(1)-synth: $$($(1)_build)/1_synth.v
+
+$(1)-clean:
+	rm -rf $$($(1)_build)
+endef
+
+# openroad stage: level, number, stage, previous checkpoint, stage scripts
+define openroad_rules
+$$($(1)_build)/.stamp/$(2)_$(3): $(4) FORCE
+	$$(call stamp,$$@,$(4) flow/scripts/$(3).tcl $(5) $(openroad_common) flow/$(1)/config.tcl \
+	  $$($(1)_sdc) $$(wildcard flow/$(1)/$(3).tcl))
+
+$$($(1)_build)/$(2)_$(3).odb: $$($(1)_build)/.stamp/$(2)_$(3)
+	@echo "$(1): $(3)"
+	@env $$($(1)_env) openroad -threads $(THREADS) -no_splash -exit flow/scripts/$(3).tcl \
+	  > $$($(1)_build)/$(2)_$(3).log 2>&1 \
+	  || (tail -20 $$($(1)_build)/$(2)_$(3).log; exit 1)
+
+.PHONY: $(1)-$(3)
+$(1)-$(3): $$($(1)_build)/$(2)_$(3).odb
+endef
+
+define level_rules
+$(call synth_rules,$(1))
+$(call openroad_rules,$(1),2,floorplan,$$($(1)_build)/1_synth.v,flow/scripts/scan.tcl)
+$(call openroad_rules,$(1),3,pdn,$$($(1)_build)/2_floorplan.odb,)
+$(call openroad_rules,$(1),4,place,$$($(1)_build)/3_pdn.odb,flow/scripts/scan.tcl)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,44 @@
+# Platform settings shared by every level, ahead of the level's own config.tcl
+
+# libraries
+set vt_list {L R SL}
+set macro_lefs {}
+set macro_libs {}
+set synth_blackboxes {}
+# Liberty of hardened blocks, read by the openroad stages only: synthesis takes them from their RTL
+set block_libs {}
+
+# cells kept out of mapping and repair
+# DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them. Scan flops and clock gates
+# are placed by the scan step and the RTL, never by mapping.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ABC's view of a port: a small driver and four inputs of BUFx2
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.9
+
+# rows, taps and pins
+# An empty die_area sizes the core from core_utilization.
+set die_area {}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_halo 2.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# scan
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_clock_gate ICGx*
+set scan_enable scan_en
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_in scan_in
+set scan_out scan_out
+set scan_chains {}
+# Chains that start on a block's scan output (INSTANCE/PIN by chain index) instead of the port
+set scan_chain_heads {}
+set scan_sync_first {}
+
+# routing
+set min_routing_layer M2

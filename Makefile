@@ -12,3 +12,19 @@ all: bench-run
 -include model/model.mk
 -include signoff/signoff.mk
 -include tests/checks/checks.mk
+
+# layout pictures for the documents (committed, made by flow/scripts/picture.py from a
+# database that the flow has already written; they never start a flow stage)
+PICTURES := eq_tile/4_place eq_tile/6_final romansh_eq/4_place romansh_eq/6_final
+
+.PHONY: pictures
+pictures:
+	@for stage in $(PICTURES); do \
+	  odb=build/$$stage.odb; name=$$(echo $$stage | tr / _); \
+	  if [ -f $$odb ]; then \
+	    mkdir -p build/picture doc/pictures; \
+	    echo "read_db $$odb; write_def build/picture/$$name.def" | openroad -no_splash -exit > /dev/null || exit 1; \
+	    klayout -zz -r flow/scripts/picture.py -rd def_file=build/picture/$$name.def -rd png=doc/pictures/$$name.png -rd size=480 || exit 1; \
+	    echo "doc/pictures/$$name.png"; \
+	  fi; \
+	done

@@ -57,11 +57,57 @@ $$($(1)_build)/$(2)_$(3).odb: $$($(1)_build)/.stamp/$(2)_$(3)
 $(1)-$(3): $$($(1)_build)/$(2)_$(3).odb
 endef
 
+# GDS: the final DEF streamed with the platform's layer map, standard cells kept as instances.
+# A level adds its macros' views in LEVEL_macro_lefs and LEVEL_macro_gds.
+platform_dir = $(FLOW_HOME)/platforms/asap7
+platform_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+platform_gds = $(foreach vt,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds_rules
+$$($(1)_build)/.stamp/6_gds: $$($(1)_build)/6_final.odb FORCE
+	$$(call stamp,$$@,$$($(1)_build)/6_final.odb flow/scripts/stream.py)
+
+$$($(1)_build)/6_final.gds: $$($(1)_build)/.stamp/6_gds
+	@echo "$(1): gds"
+	@klayout -b -rd design=$(1) -rd def=$$($(1)_build)/6_final.def -rd out=$$@ \
+	  -rd tech=$(platform_dir)/KLayout/asap7.lyt -rd lefs="$(platform_lefs) $$($(1)_macro_lefs)" \
+	  -rd gds="$(platform_gds) $$($(1)_macro_gds)" -r flow/scripts/stream.py \
+	  > $$($(1)_build)/6_gds.log 2>&1 \
+	  || (tail -20 $$($(1)_build)/6_gds.log; exit 1)
+
+.PHONY: $(1)-gds
+$(1)-gds: $$($(1)_build)/6_final.gds
+endef
+
+# Abstract and timing views for the level above, one openroad session per corner
+define views_rules
+$$($(1)_build)/.stamp/7_views: $$($(1)_build)/6_final.odb FORCE
+	$$(call stamp,$$@,$$($(1)_build)/6_final.odb flow/scripts/views.tcl $(openroad_common) flow/$(1)/config.tcl \
+	  $$($(1)_sdc))
+
+$$($(1)_build)/$(1)_slow.lib: $$($(1)_build)/.stamp/7_views
+	@echo "$(1): views"
+	@for corner in slow fast; do \
+	  env $$($(1)_env) FLOW_CORNER=$$$$corner openroad -threads $(THREADS) -no_splash -exit flow/scripts/views.tcl \
+	    > $$($(1)_build)/7_views_$$$$corner.log 2>&1 \
+	    || { tail -20 $$($(1)_build)/7_views_$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: $(1)-views
+$(1)-views: $$($(1)_build)/$(1)_slow.lib
+endef
+
 define level_rules
 $(call synth_rules,$(1))
 $(call openroad_rules,$(1),2,floorplan,$$($(1)_build)/1_synth.v,flow/scripts/scan.tcl)
 $(call openroad_rules,$(1),3,pdn,$$($(1)_build)/2_floorplan.odb,)
 $(call openroad_rules,$(1),4,place,$$($(1)_build)/3_pdn.odb,flow/scripts/scan.tcl)
+$(call openroad_rules,$(1),5,cts,$$($(1)_build)/4_place.odb,)
+$(call openroad_rules,$(1),6,route,$$($(1)_build)/5_cts.odb,)
+$(call openroad_rules,$(1),6,final,$$($(1)_build)/6_route.odb,)
+$(call gds_rules,$(1))
+$(call views_rules,$(1))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

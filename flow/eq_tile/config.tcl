@@ -20,3 +20,9 @@ set max_routing_layer M5
 set place_density 0.70
 set place_setup_margin 0
 set place_repair_passes 5
+
+# clock tree
+# Hold is repaired to 6 ps, because hold inside a tile reads 4 to 6 ps worse in flat timing at the top
+# than in the tile alone.
+set cts_setup_margin 5
+set cts_hold_margin 6

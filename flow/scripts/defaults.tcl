@@ -5,8 +5,10 @@ set vt_list {L R SL}
 set macro_lefs {}
 set macro_libs {}
 set synth_blackboxes {}
-# Liberty of hardened blocks, read by the openroad stages only: synthesis takes them from their RTL
+# Liberty of hardened blocks at the slow and the fast corner, read by the openroad stages only:
+# synthesis takes them from their RTL
 set block_libs {}
+set fast_block_libs {}
 
 # cells kept out of mapping and repair
 # DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them. Scan flops and clock gates
@@ -40,5 +42,20 @@ set scan_chains {}
 set scan_chain_heads {}
 set scan_sync_first {}
 
+# clock tree
+# The platform models clock wires at 51 ohm/um. The tree runs on M4 and M5, and M5 has 19.
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set min_clock_routing_layer M4
+set cts_setup_margin 0
+set cts_hold_margin 0
+set port_gate_cell ICGx4_ASAP7_75t_SL
+set port_gate_fanout 32
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_mend_setup_slack 25
+
 # routing
 set min_routing_layer M2
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -14,21 +14,50 @@ proc cell_kind {master} {
   }
 }
 
-# A flop counts as gated when a clock gate drives its clock pin, which holds until the tree is built.
+# A flop counts as gated when a clock gate drives its clock pin, directly or through the tree's buffers.
 proc clock_gated {inst} {
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
       return 1
     }
+    if {[cell_kind $master] ni {buffer inverter}} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
 
-proc report_stage {stage} {
+# Setup, hold, clock latency and skew at each corner, once a stage loads more than one
+proc corner_figures {} {
+  set figures {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+    dict set figures tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    dict set figures hold_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} continue
+    sta::with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
+    if {[regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n\s*(-?[0-9.]+) skew} $text -> early late skew]} {
+      dict set figures latency_${corner}_ps $early-$late
+      dict set figures skew_${corner}_ps $skew
+    }
+  }
+  return $figures
+}
+
+proc report_stage {stage {figures {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file $::build/$stage.rpt
@@ -69,6 +98,13 @@ proc report_stage {stage} {
     $stage [expr {min($setup, 0)}] $tns $hold $cells $area [expr {100 * $area / $core_area}] \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 
+  if {[llength $::corners] > 1} {
+    set figures [dict merge [corner_figures] $figures]
+  }
+  dict for {name value} $figures {
+    append summary " $name $value"
+  }
+
   set out [open $file w]
   puts $out $summary
   puts $out "\nworst setup slack [format %.1f $setup] ps"
@@ -88,6 +124,13 @@ proc report_stage {stage} {
 
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach corner $::corners {
+      report_clock_latency -scenes $corner -digits 1 >> $file
+      report_clock_skew -setup -scenes $corner -digits 1 >> $file
+      report_clock_skew -hold -scenes $corner -digits 1 >> $file
+    }
+  }
   check_setup -verbose >> $file
   puts $summary
 }

@@ -15,19 +15,48 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# slow corner
 # The Liberty views put timing groups on some output pins, which the timer ignores.
 suppress_message STA 1212
-foreach vt $vt_list {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*] {
+
+# slow corner
+# Stages up to placement time the slow corner alone. A stage that sets corners ahead of this
+# script loads each as a corner of its own (slow SS, fast FF).
+if {![info exists corners]} {
+  set corners slow
+}
+if {$corners eq "slow"} {
+  foreach vt $vt_list {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  foreach lib $block_libs {
     read_liberty $lib
   }
 }
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
+
+# corners
+# The FF RVT SIMPLE view is there under two names, so each group is read once.
+if {$corners ne "slow"} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set libs {}
+    foreach vt $vt_list {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${process}_nldm_*.lib*]] {
+        set group [lindex [split [file tail $lib] _] 1]_$vt
+        if {![dict exists $libs $group]} {
+          dict set libs $group $lib
+        }
+      }
+    }
+    foreach lib [concat [dict values $libs] $macro_libs [dict get [list slow $block_libs fast $fast_block_libs] $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 proc source_hook {name} {

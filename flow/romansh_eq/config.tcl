@@ -1,0 +1,69 @@
+# romansh_eq flow settings
+
+# synthesis
+set top romansh_eq
+set clock_period_ps 903.3
+set synth_blackboxes {eq_tile}
+
+# macros
+# The tile's views come from the placed or routed tile, written by its own flow.
+set tile_views build/eq_tile
+if {[info exists ::env(FLOW_TILE_VIEWS)]} {
+  set tile_views $::env(FLOW_TILE_VIEWS)
+}
+lappend macro_lefs $platform/lef/fakeram7_256x32.lef $tile_views/eq_tile.lef
+lappend macro_libs $platform/lib/NLDM/fakeram7_256x32.lib
+lappend block_libs $tile_views/eq_tile_slow.lib
+
+# floorplan
+# The floorplan hook sets the outline again from the tile array, so the first one only has
+# to hold the netlist.
+set core_utilization 20
+set aspect_ratio 0.33
+
+# Sizes in um. Macro origins are snapped to the sites and rows and to the M4 and M5 tracks,
+# so a channel can come out up to 0.4 um wider than given here.
+set core_margin 2.16
+set west_margin 6.48
+# At 4.32 um the two rows level with the tile's top edge got no M5 strap in this margin.
+set east_margin 6.48
+set column_channel 4.32
+set row_channel 8.64
+set spine_width 40.176
+set south_strip 4.32
+set north_strip 6.48
+
+# Rows stop this far from every macro, which leaves the SRAM pins and the tile edges room
+# for their wires.
+set tap_halo 1.08
+
+# The SRAM pairs leave a band across the middle of the spine, where the row channel brings
+# maps and gradients in, for the map composition, block state and gradient tree.
+set spine_band 24.84
+
+# power grid
+# Bumps of each rail stand on a 50 um square lattice, the two rails offset by half a pitch
+# in both directions. Each 16 um pad feeds the M9 straps of its rail where they cross its
+# M8 straps under the pad.
+set bump_pitch 50.0
+set bump_pad 16.0
+set strap_pitch 5.0
+set strap_width 1.2
+
+# scan
+# Chains 0 to 7 start on the scan output of the sixth tile chain they pass through, as the RTL
+# strings them, and end on the top's own flops. Chain 8 holds the cfg_clk flops.
+set scan_chains {clk {0 1 2 3 4 5 6 7} cfg_clk {8}}
+set scan_chain_heads {
+  0 u_tile_1/scan_out[1] 1 u_tile_2/scan_out[3] 2 u_tile_4/scan_out[1] 3 u_tile_5/scan_out[3]
+  4 u_tile_7/scan_out[1] 5 u_tile_8/scan_out[3] 6 u_tile_10/scan_out[1] 7 u_tile_11/scan_out[3]
+}
+set scan_sync_first {*_sync.capture*}
+
+# placement
+set place_density 0.60
+set place_setup_margin 0
+set place_repair_passes 5
+
+# routing
+set max_routing_layer M7

@@ -1,0 +1,24 @@
+# Final: database, DEF, netlist and SDC for sign-off, then extraction and timing at both corners
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/scripts/setup.tcl
+source flow/scripts/report.tcl
+
+load_design $build/6_route.odb
+
+# hand-off files
+# Written ahead of extraction, which drops the router's patches from the database.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc $build/6_final.sdc
+
+# parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+report_stage 6_final

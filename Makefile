@@ -28,3 +28,8 @@ pictures:
 	    echo "doc/pictures/$$name.png"; \
 	  fi; \
 	done
+
+# the CI pass (.ci/run calls this)
+.PHONY: ci
+ci:
+	bash tests/ci.sh

@@ -1,4 +1,4 @@
-include = "signoff/romansh_eq.limits.toml"
+include = ["signoff/romansh_eq.limits.toml", "flow/romansh_eq/bumps.toml"]
 design = "designs/romansh_eq.json"
 patience = 6
 
@@ -33,3 +33,8 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 
 [power]
 workload = "test=workload"
+
+# bump feed points, written from the power grid by make romansh_eq-bumps
+[[rebuilt]]
+committed = "flow/romansh_eq/bumps.toml"
+built = "build/romansh_eq/bumps.toml"

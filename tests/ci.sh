@@ -41,8 +41,11 @@ step tile-function signoff_step build/ci/eq_tile.function signoff/eq_tile.toml -
 step top-function signoff_step build/ci/romansh_eq.function signoff/romansh_eq.toml --only lock,design,bench,mutants
 step tile-place make -s eq_tile-place THREADS="$THREADS"
 step tile-early signoff_step build/ci/eq_tile.early signoff/eq_tile.toml --early build/eq_tile/4_place.odb
+step top-synth make -s romansh_eq-synth THREADS="$THREADS"
 step top-early signoff_step build/ci/romansh_eq.early signoff/romansh_eq.toml --early build/romansh_eq/1_synth.v
-step floorplan-targets make -s check-targets
+step floorplan-targets make -s check-targets-tile
+step checks-bad make -s checks-bad
+step reset-xcheck make -s reset-xcheck
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -581,11 +581,18 @@ following happens.
    happens and no swing is counted.
 2. Otherwise, if interval' equals ``INTERVAL`` (``INTERVAL`` = 0 never matches), the
    interval restarts. If the hold timer is 0, the controller steps one group down. It
-   looks at the groups whose flag is 0 and whose largest tap magnitude (``|c|`` of the
-   current coefficients, 0 to 128) is at most ``MAGNITUDE``. It sets the flag of the one
-   with the smallest largest magnitude (ties go to the lowest group number) and pushes
-   it on the stack. When no group is eligible, nothing changes.
+   looks at the groups whose flag is 0 and whose largest tap magnitude (``|c|``, 0 to
+   128) is at most ``MAGNITUDE``. It sets the flag of the one with the smallest largest
+   magnitude (ties go to the lowest group number) and pushes it on the stack. When no
+   group is eligible, nothing changes.
 3. Otherwise interval' and tail' are kept.
+
+The magnitudes come from two register stages, so the choice stays within one cycle.
+At every edge a register per grouped tap loads ``|c|`` of the integrator's upper byte,
+and a register per group loads the largest of its taps' magnitude registers. The choice
+at an edge reads the group registers, which hold the coefficients as they stood after
+the edge three edges earlier. Both stages load in reset and in idle cycles too, so they
+hold the reset coefficients long before the first interval can end.
 
 The hold timer counts down by one every cycle while it is not 0, except in manual mode.
 The comparisons are

@@ -95,6 +95,10 @@ def tap_group(tap):
 GROUP_TAPS = [[k for k in range(FFE_TAPS) if tap_group(k) == g] for g in range(GROUPS)]
 
 
+def group_maxima(magnitudes):
+    return [max(magnitudes[k] for k in taps) for taps in GROUP_TAPS]
+
+
 # arithmetic
 
 def clamp(value, low, high):
@@ -278,6 +282,10 @@ class EqModel:
         self.write_back = None
         self.port_queue = deque()
 
+        # None while the registers may still hold magnitudes from before the reset
+        self.magnitudes = None
+        self.group_maximum = None
+
         # a few earlier coefficient sets, to flag a step choice that hinges on one cycle
         self.recent_coefficients = deque(maxlen=4)
 
@@ -317,6 +325,11 @@ class EqModel:
             self.dec_data = None
         self.reset()
         self.cycle += cycles
+
+        # The compute reset reaches the integrators at the third edge of rst_n low, behind the
+        # two synchronizer flops, so the magnitude registers load reset values from the fourth.
+        for _ in range(cycles - 3):
+            self.load_magnitudes()
 
         # the synchronizer drops valid words at the first two edges after release
         self.discard = 2
@@ -382,6 +395,7 @@ class EqModel:
 
         # controller on the operation started at the previous edge
         self.step_controller(self.operation, flags_before)
+        self.load_magnitudes()
 
         # integrators
         if pipeline[14 + STAGE_SHIFT] is not None:
@@ -517,6 +531,11 @@ class EqModel:
 
     # precision controller
 
+    def load_magnitudes(self):
+        if self.magnitudes is not None:
+            self.group_maximum = group_maxima(self.magnitudes)
+        self.magnitudes = [abs(value) for value in self.coefficients()]
+
     def step_controller(self, operation, flags_before):
         hold_before = self.hold
         if not self.manual and self.hold:
@@ -554,8 +573,12 @@ class EqModel:
             if hold_before:
                 self.log("held", "interval at level %d, step held" % level)
                 return
-            group = self.choose_group(self.coefficients())
-            if any(self.choose_group(snapshot) != group for snapshot in self.recent_coefficients):
+            if self.group_maximum is None:
+                raise AssertionError("step choice at cycle %d from magnitudes older than the reset"
+                                     % self.cycle)
+            group = self.choose_group(self.group_maximum)
+            if any(self.choose_group(group_maxima([abs(value) for value in snapshot])) != group
+                   for snapshot in self.recent_coefficients):
                 self.log("ambiguous", "step choice changes within the last cycles")
             if group is None:
                 self.log("no_step", "interval at level %d, no group eligible" % level)
@@ -564,8 +587,7 @@ class EqModel:
             self.stack.append(group)
             self.log("step_down", "interval at level %d: group %d down" % (level, group))
 
-    def choose_group(self, coefficients):
-        largest = [(max(abs(coefficients[k]) for k in GROUP_TAPS[group]), group)
-                   for group in range(GROUPS) if not (self.flags >> group) & 1]
-        eligible = [entry for entry in largest if entry[0] <= self.registers["magnitude"]]
+    def choose_group(self, maxima):
+        eligible = [(largest, group) for group, largest in enumerate(maxima)
+                    if not (self.flags >> group) & 1 and largest <= self.registers["magnitude"]]
         return min(eligible)[1] if eligible else None

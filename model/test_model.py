@@ -201,6 +201,10 @@ def test_controller():
     model.write_register(eq.ADDRESS_SWING, 1)
     model.write_register(eq.ADDRESS_HOLD, 5)
     model.integrators = [2 << 12, 20 << 12, 64 << 12, 3 << 12, -5 << 12, 1 << 12, 0, -1 << 12, 0, 1 << 12]
+
+    # two edges carry them into the group maxima
+    model.load_magnitudes()
+    model.load_magnitudes()
     update = eq.SramOp("update", 0, 128, level=0, magnitude=0)
 
     # two clean updates step down the far group (largest magnitude 1)
@@ -239,9 +243,48 @@ def test_controller():
     check(model.flags == 0 and model.stack == [] and model.hold == 0, "manual off")
 
 
+def step_after_write(delay):
+    """Group stepped down `delay` edges after tap 1 is raised from 3 to 10."""
+    model = eq.EqModel()
+    model.hold_reset(8)
+    taps = [0, 3, 32, 2, 4, 5, 0, -5, 1, 0]
+    model.clock(0, accesses=[eq.Access(True, eq.ADDRESS_CONTROL, 0b010),
+                             eq.Access(True, eq.ADDRESS_INTERVAL, 1)]
+                + [eq.Access(True, eq.ADDRESS_TAP + k, value << 12) for k, value in enumerate(taps)])
+    for _ in range(4):
+        model.clock(0)
+    model.clock(0, accesses=[eq.Access(True, eq.ADDRESS_TAP + 1, 10 << 12)])
+    for _ in range(delay - 1):
+        model.clock(0)
+
+    # an update at the current level, so this edge ends an interval
+    model.operation = eq.SramOp("update", 0, 128, level=0, magnitude=0)
+    model.clock(0)
+    return model.stack
+
+
+def test_step_choice_delay():
+    # group 0 (largest 3) wins until its new largest of 10 reaches the choice, then group 1 (4)
+    chosen = [step_after_write(delay) for delay in range(1, 6)]
+    check(chosen == [[0], [0], [1], [1], [1]], "step choice after a tap change: %s" % chosen)
+
+    # without reset edges the group maxima are unknown, so a choice must fail
+    model = eq.EqModel()
+    model.write_register(eq.ADDRESS_CONTROL, 0b010)
+    model.write_register(eq.ADDRESS_INTERVAL, 1)
+    model.operation = eq.SramOp("update", 0, 128, level=0, magnitude=0)
+    try:
+        model.clock(0)
+        caught = False
+    except AssertionError:
+        caught = True
+    check(caught, "step choice from magnitudes older than the reset")
+
+
 def main():
     for test in (test_package, test_reduced_coefficient, test_segments, test_rounding, test_slicer,
-                 test_map_composition, test_gradients, test_timing, test_controller):
+                 test_map_composition, test_gradients, test_timing, test_controller,
+                 test_step_choice_delay):
         test()
     for text in failures:
         print("FAIL", text)

@@ -35,6 +35,18 @@ module eq_histogram
 
   localparam int TILE_INDEX_WIDTH = $clog2(TILES);
 
+  // bit i set when bits i down to 0 are all 1, a log-depth AND tree
+  function automatic logic [31:0] prefix_and(input logic [31:0] value);
+    logic [31:0] ones;
+    ones = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        ones[i] = ones[i] && ones[i-span];
+      end
+    end
+    return ones;
+  endfunction
+
   // stages
   localparam int FLAG_STAGE = 1 + STAGE_SHIFT;
   localparam int STATE_STAGE = 10 + STAGE_SHIFT;
@@ -51,6 +63,7 @@ module eq_histogram
 
   logic start_access;
   logic start_update;
+  logic [30:0] update_ones;
   logic op_start;
   logic op_second;
   logic op_update;
@@ -64,6 +77,7 @@ module eq_histogram
   logic [PAM_LEVELS-1:0] ram_write;
   logic [HIST_WIDTH-1:0] ram_wdata [PAM_LEVELS];
   logic [HIST_WIDTH-1:0] ram_rdata [PAM_LEVELS];
+  logic [HIST_WIDTH-1:0] ram_count [PAM_LEVELS];
 
   // A word uses F as it stands STAGE_SHIFT cycles after stage 0, so its level is
   // registered from F in the stage after that.
@@ -120,6 +134,10 @@ module eq_histogram
     end
   end
 
+  // Update count plus one on a prefix AND, so its carry is ready before the late op start
+  // enables the register.
+  assign update_ones = 31'(prefix_and(update_count));
+
   // op start, an access takes the slot and the update is lost
   assign start_access = hist_request && !op_start && !(op_second && !op_update);
   assign start_update = slot[OP_STAGE-1] && !op_start && !start_access;
@@ -133,7 +151,7 @@ module eq_histogram
       op_start <= start_access || start_update;
       op_second <= op_start;
       if (start_update) begin
-        update_count <= update_count + 32'd1;
+        update_count <= update_count ^ {update_ones, 1'b1};
       end
     end
   end
@@ -152,12 +170,23 @@ module eq_histogram
     end
   end
 
+  // The read data arrives late in the write cycle, so the saturating count plus one is
+  // built on a prefix AND. Bit i flips when every bit below it is 1, and the count holds
+  // once all bits are 1.
+  always_comb begin
+    for (int r = 0; r < PAM_LEVELS; r++) begin
+      logic [HIST_WIDTH-1:0] ones;
+      ones = prefix_and(ram_rdata[r]);
+      ram_count[r] = ram_rdata[r] ^ ({ones[HIST_WIDTH-2:0], 1'b1} & {HIST_WIDTH{!ones[HIST_WIDTH-1]}});
+    end
+  end
+
   // SRAMs, read in the first cycle of an op and update write in the second
   always_comb begin
     for (int r = 0; r < PAM_LEVELS; r++) begin
       ram_enable[r] = (op_start || (op_second && op_update)) && op_ram == 2'(r);
       ram_write[r] = (op_start && !op_update && op_write) || (op_second && op_update);
-      ram_wdata[r] = op_update ? ((&ram_rdata[r]) ? ram_rdata[r] : ram_rdata[r] + 32'd1) : hist_wdata;
+      ram_wdata[r] = op_update ? ram_count[r] : hist_wdata;
     end
   end
 

@@ -52,7 +52,10 @@ module eq_precision_ctrl
   logic [3:0] swing_current;
   logic swing_limit_hit;
   logic [7:0] tap_magnitude [FFE_TAPS];
+  logic [7:0] group_magnitude_next [GROUPS];
   logic [7:0] group_magnitude [GROUPS];
+  logic [GROUPS-1:0] eligible;
+  logic [GROUPS-1:0] chosen;
   logic step_down;
   logic [1:0] step_group;
 
@@ -81,31 +84,79 @@ module eq_precision_ctrl
 
   assign swing_limit_hit = swing_limit != 0 && swing_current + 4'd1 == swing_limit;
 
-  // largest tap magnitude per group
+  // The choice works from magnitudes registered twice, so a step down sees the
+  // coefficients from three edges earlier. Neither register has a reset, because both
+  // refill from the reset integrators within the compute reset and only an interval end
+  // reads them.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FFE_TAPS; k++) begin
+      if (tap_group(k) != NO_GROUP) begin
+        tap_magnitude[k] <= coef[k][COEF_WIDTH-1] ? 8'(-coef[k]) : coef[k];
+      end
+    end
+  end
+
+  // largest tap magnitude per group, a balanced tree of pairwise maxima
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_magnitude[g] = '0;
-    end
-    for (int k = 0; k < FFE_TAPS; k++) begin
-      tap_magnitude[k] = coef[k][COEF_WIDTH-1] ? 8'(-coef[k]) : coef[k];
-      if (tap_group(k) != NO_GROUP && tap_magnitude[k] > group_magnitude[tap_group(k)]) begin
-        group_magnitude[tap_group(k)] = tap_magnitude[k];
+      logic [7:0] node [FFE_TAPS];
+      int count;
+      count = 0;
+      for (int k = 0; k < FFE_TAPS; k++) begin
+        node[k] = '0;
       end
+      for (int k = 0; k < FFE_TAPS; k++) begin
+        if (tap_group(k) == g) begin
+          node[count] = tap_magnitude[k];
+          count++;
+        end
+      end
+      for (int depth = 0; depth < $clog2(FFE_TAPS); depth++) begin
+        for (int i = 0; i < FFE_TAPS / 2; i++) begin
+          if (2 * i + 1 < count) begin
+            node[i] = (node[2*i+1] > node[2*i]) ? node[2*i+1] : node[2*i];
+          end
+        end
+        if (count % 2 == 1) begin
+          node[count/2] = node[count-1];
+        end
+        count = (count + 1) / 2;
+      end
+      group_magnitude_next[g] = node[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_magnitude[g] <= group_magnitude_next[g];
     end
   end
 
   // step-down choice, ties to the lower group
   always_comb begin
-    logic [7:0] best;
-    step_down = 1'b0;
-    step_group = '0;
-    best = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (!flags[g] && group_magnitude[g] <= magnitude_limit && (!step_down || group_magnitude[g] < best)) begin
-        step_down = 1'b1;
-        step_group = 2'(g);
-        best = group_magnitude[g];
+      eligible[g] = !flags[g] && group_magnitude[g] <= magnitude_limit;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      chosen[g] = eligible[g];
+      for (int h = 0; h < GROUPS; h++) begin
+        if (h < g && eligible[h] && group_magnitude[h] <= group_magnitude[g]) begin
+          chosen[g] = 1'b0;
+        end
+        if (h > g && eligible[h] && group_magnitude[h] < group_magnitude[g]) begin
+          chosen[g] = 1'b0;
+        end
       end
+    end
+  end
+
+  assign step_down = chosen != 0;
+
+  // one-hot choice to group number
+  always_comb begin
+    step_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      step_group = step_group | (chosen[g] ? 2'(g) : 2'd0);
     end
   end
 

@@ -43,17 +43,18 @@ set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # scan, west edge
-# The flow times the scan ports against the functional clocks at half their period, as
-# the shift mode does at 10 ns, so that shift paths get hold repair here. scan_en reaches
+# The flow times the scan ports against the functional clocks with no outside delay, as
+# the tile's constraints do, so that shift paths get hold repair here without setup repair
+# chasing a half-period budget that only the 10 ns shift clock needs. scan_en reaches
 # both domains, so it comes in at the clock edge and its tree keeps within the crossing
 # bound below.
 set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set scan_clk_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$clk_outside -max [expr {$clk_period / 2}] $scan_clk_ports
+set_input_delay {*}$clk_outside -max 0 $scan_clk_ports
 set_input_delay {*}$clk_outside -min 0 $scan_clk_ports
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$clk_outside -max [expr {$clk_period / 2}] $scan_clk_outputs
+set_output_delay {*}$clk_outside -max 0 $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
 set_input_delay {*}$cfg_outside -max [expr {$cfg_period / 2}] [get_ports {scan_in[8]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[8]}]
@@ -91,3 +92,9 @@ set_max_delay [expr {1.5 * $clk_period}] -ignore_clock_latency -from [get_clocks
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] \
   -to [get_pins u_cfg_port.u_acknowledge_sync.capture*/D]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# scan enable
+# scan_en changes only between shift and capture, and shift runs at 10 ns. Sign-off holds it
+# at 0 in the func mode and times it at 10 ns in the shift mode, so the flow bounds its setup
+# at the shift period and keeps its hold check for repair.
+set_max_delay 10000 -from [get_ports scan_en]

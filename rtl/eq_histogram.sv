@@ -64,6 +64,7 @@ module eq_histogram
   logic start_access;
   logic start_update;
   logic [30:0] update_ones;
+  logic [31:0] update_count_next;
   logic op_start;
   logic op_second;
   logic op_update;
@@ -134,8 +135,9 @@ module eq_histogram
     end
   end
 
-  // Update count plus one on a prefix AND, so its carry is ready before the late op start
-  // enables the register.
+  // Update count plus one, registered a cycle ahead. Updates start at least two cycles
+  // apart, so the registered sum always belongs to the current count when the late op
+  // start loads it.
   assign update_ones = 31'(prefix_and(update_count));
 
   // op start, an access takes the slot and the update is lost
@@ -147,11 +149,13 @@ module eq_histogram
       op_start <= 1'b0;
       op_second <= 1'b0;
       update_count <= '0;
+      update_count_next <= 32'd1;
     end else begin
       op_start <= start_access || start_update;
       op_second <= op_start;
+      update_count_next <= update_count ^ {update_ones, 1'b1};
       if (start_update) begin
-        update_count <= update_count ^ {update_ones, 1'b1};
+        update_count <= update_count_next;
       end
     end
   end

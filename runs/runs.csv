@@ -5,6 +5,8 @@ tile_trial_place,eq_tile,place,86aac68,-2.1,-7.4,10.3,0,,2456.4,17385,ideal cloc
 tile_taps10_place,eq_tile,synth,4fe4197,,,,,,2712.6,20555,FFE_TAPS 10 with three link hops; 2292 flops and 19 clock gates
 tile_taps10_place,eq_tile,floorplan,4fe4197,,,,,,2879.6,20555,SDFH swapped in; 70.31 um square die at 62.1%
 tile_taps10_place,eq_tile,place,4fe4197,-1.7,-4.9,8.5,0,,2927.5,21072,ideal clocks; -223.9 ps before setup repair; scan enable tree 306 ps
-top_first_place,romansh_eq,synth,,,,,,,1763.0,13949,tile as a black box; 1951 flops and 19 clock gates (12 tile root gates)
-top_first_place,romansh_eq,floorplan,,,,,,,1902.6,13933,SDFH swapped in; 497.18 x 165.51 um die from a 70.311 um tile; east margin widened to 6.48 um for the grid
-top_first_place,romansh_eq,place,,-496.9,-8021.4,9.0,0,,2102.1,15089,ideal clocks; precision controller -496.9 and SRAM increment -40.7; tile outputs read from a pre-CTS view; global route no overflow
+top_first_place,romansh_eq,synth,4fe4197,,,,,,1763.0,13949,tile as a black box; 1951 flops and 19 clock gates (12 tile root gates)
+top_first_place,romansh_eq,floorplan,4fe4197,,,,,,1902.6,13933,SDFH swapped in; 497.18 x 165.51 um die from a 70.311 um tile; east margin widened to 6.48 um for the grid
+top_first_place,romansh_eq,place,4fe4197,-496.9,-8021.4,9.0,0,,2102.1,15089,ideal clocks; precision controller -496.9 and SRAM increment -40.7; tile outputs read from a pre-CTS view; global route no overflow
+top_place_fixes,romansh_eq,place,4fa4777,-207.7,-1054.4,10.5,0,,2146.8,15344,registered tap magnitudes; tile views after clock tree; scan_en into the tiles -207.7
+top_place_fixes,romansh_eq,place,ef0bb70,-40.2,-251.9,10.4,0,,2161.7,15496,scan_en bounded at 10 ns; UPDATES sum registered ahead; decisions -40.2 and clk -35.6 left

@@ -15,6 +15,7 @@ all: bench-run
 
 # layout pictures for the documents (committed, made by flow/scripts/picture.py from a
 # database that the flow has already written; they never start a flow stage)
+TILE_LEF ?= build/eq_tile/eq_tile.lef
 PICTURES := eq_tile/4_place eq_tile/6_final romansh_eq/4_place romansh_eq/6_final
 
 .PHONY: pictures
@@ -24,7 +25,8 @@ pictures:
 	  if [ -f $$odb ]; then \
 	    mkdir -p build/picture doc/pictures; \
 	    echo "read_db $$odb; write_def build/picture/$$name.def" | openroad -no_splash -exit > /dev/null || exit 1; \
-	    klayout -zz -r flow/scripts/picture.py -rd def_file=build/picture/$$name.def -rd png=doc/pictures/$$name.png -rd size=480 || exit 1; \
+	    klayout -zz -r flow/scripts/picture.py -rd def_file=build/picture/$$name.def -rd png=doc/pictures/$$name.png -rd size=480 \
+	      -rd extra_lefs=$(TILE_LEF) || exit 1; \
 	    echo "doc/pictures/$$name.png"; \
 	  fi; \
 	done

@@ -8,7 +8,7 @@ platform = os.path.expandvars("$FLOW_HOME/platforms/asap7")
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
 lefs += sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
 lefs += [f"{platform}/lef/fakeram7_256x32.lef"]
-lefs += [name for name in extra_lefs.split(",") if name] if "extra_lefs" in globals() else []
+lefs += [os.path.abspath(name) for name in extra_lefs.split(",") if name] if "extra_lefs" in globals() else []
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
@@ -29,4 +29,5 @@ for layer in view.each_layer():
 
 view.zoom_fit()
 size = int(globals().get("size", 800))
-view.save_image(png, size, size)
+box = view.active_cellview().cell.dbbox()
+view.save_image(png, size, max(64, int(size * box.height() / box.width())))

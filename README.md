@@ -8,7 +8,7 @@ speculative half of a one-tap DFE on four lanes. The top (`romansh_eq`) resolves
 across the word, adapts the coefficients by sign-sign LMS, keeps four error histograms in
 SRAM and steps three tap groups between 8-bit and 4-bit coefficients to save power.
 
-![eq_tile placed](doc/pictures/eq_tile_4_place.png)
+![romansh_eq placed: twelve tiles around the spine with its four SRAMs](doc/pictures/romansh_eq_4_place.png)
 
 The design is **not signed off**. The RTL, model, testbench and both levels' constraints
 are in place, and the tile runs through placement. The sections below say what was run,

@@ -12,7 +12,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver on the clock, because the model would add its delay
+# to every arc.
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # Port budgets

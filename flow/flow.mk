@@ -70,7 +70,7 @@ $$($(1)_build)/.stamp/6_gds: $$($(1)_build)/6_final.odb FORCE
 
 $$($(1)_build)/6_final.gds: $$($(1)_build)/.stamp/6_gds
 	@echo "$(1): gds"
-	@klayout -b -rd design=$(1) -rd def=$$($(1)_build)/6_final.def -rd out=$$@ \
+	@klayout -b -rd design=$(1) -rd def_file=$$($(1)_build)/6_final.def -rd out=$$@ \
 	  -rd tech=$(platform_dir)/KLayout/asap7.lyt -rd lefs="$(platform_lefs) $$($(1)_macro_lefs)" \
 	  -rd gds="$(platform_gds) $$($(1)_macro_gds)" -r flow/scripts/stream.py \
 	  > $$($(1)_build)/6_gds.log 2>&1 \

@@ -123,18 +123,22 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # gates enabled from a port
-# The tree places a gate ahead of its registers by its own subtree, about 100 ps at SS, which the
+# The tree clocks a gate ahead of its registers by its own subtree, about 115 ps at SS, which the
 # port's budget from the mean arrival cannot spare. Each such gate is taken off its subtree and
 # split into SLVT copies that drive at most 32 registers directly, and its clock is delayed until
 # those registers sit at the mean arrival again.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $port_gate_cell]
-set port_gates {}
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [port_enabled $inst]} {
-    flatten_tree [[$inst findITerm GCLK] getNet]
-    lappend port_gates [split_gate $inst $gate_master $port_gate_fanout]
+    lappend gates $inst
   }
+}
+set port_gates {}
+foreach gate $gates {
+  flatten_tree [[$gate findITerm GCLK] getNet]
+  lappend port_gates [split_gate $gate $gate_master $port_gate_fanout]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -156,9 +160,10 @@ foreach copies $port_gates {
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $place_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
 
-# hold at port registers
-# Hold repair buffers the port's net as a whole and stops where one load is setup critical. A port
-# register with a late clock and setup slack to spare gets a buffer of its own at D instead.
+# hold that repair leaves
+# Hold repair buffers a port's net as a whole and stops where one load is setup critical. A register
+# with a late clock and setup slack to spare gets a buffer of its own at D instead. A buffer
+# costs about twice as much at SS as it gains at FF, so the setup slack must cover twice the hold miss.
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max $cts_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -166,7 +171,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set pins {}
   foreach name [lsort -unique $endpoints] {
-    if {[get_property [get_pins $name] slack_max] > $hold_mend_setup_slack} {
+    set pin [get_pins $name]
+    set miss [expr {$cts_hold_margin - [get_property $pin slack_min]}]
+    if {[get_property $pin slack_max] > $hold_mend_setup_slack + 2 * $miss} {
       lappend pins $name
     }
   }

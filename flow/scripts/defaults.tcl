@@ -58,4 +58,4 @@ set hold_mend_setup_slack 25
 # routing
 set min_routing_layer M2
 set routing_adjustment 0.25
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER FILLERxp5}

@@ -7,6 +7,16 @@ source flow/scripts/report.tcl
 
 load_design $build/6_route.odb
 
+# net names
+# A net named like an instance reads as that instance's pin in a SPEF (net:node), and loses its
+# parasitics. insert_buffer numbers buffers and nets from one counter, so such pairs occur.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # hand-off files
 # Written ahead of extraction, which drops the router's patches from the database.
 write_db $build/6_final.odb

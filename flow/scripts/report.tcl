@@ -48,8 +48,8 @@ proc corner_figures {} {
     dict set figures tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
     dict set figures hold_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} continue
-    sta::with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
-    if {[regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n\s*(-?[0-9.]+) skew} $text -> early late skew]} {
+    sta::with_output_to_variable text [list report_clock_latency -scenes $corner -digits 1]
+    if {[regexp {\n\s*([0-9.]+)\s+([0-9.]+) latency\n\s*([0-9.]+) skew} $text -> early late skew]} {
       dict set figures latency_${corner}_ps $early-$late
       dict set figures skew_${corner}_ps $skew
     }

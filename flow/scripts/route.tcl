@@ -45,7 +45,14 @@ detailed_route -output_drc $build/6_route_drc.rpt -verbose 1
 set drc [drt::detailed_route_num_drvs]
 
 # fill and supplies
-filler_placement $fill_cells
+# A filler must match the implants of the cells beside it, so every Vt gets its own.
+set fillers {}
+foreach vt $vt_list {
+  foreach cell $fill_cells {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 if {![design_is_routed -verbose]} {

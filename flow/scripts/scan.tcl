@@ -28,20 +28,27 @@ proc scan_pin_net {name} {
   return $net
 }
 
-# Tie cells left without a load after rewiring are removed.
+# Tie cells and buffers left without a load after rewiring are removed. The RTL ties the scan
+# outputs low, and the buffer that drove the port before stitching would otherwise stay on a net
+# of the port's name as a second driver.
 proc remove_unloaded_ties {} {
   set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-        if {$net ne "NULL"} {
-          odb::dbNet_destroy $net
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+          }
+          odb::dbInst_destroy $inst
+          incr removed
+          break
         }
-        odb::dbInst_destroy $inst
-        break
       }
     }
   }

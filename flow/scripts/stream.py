@@ -1,0 +1,35 @@
+# GDS from the final DEF, for klayout -b -r with design, def_file, out, tech, lefs and gds given by -rd
+import pya
+
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+# The technology file names its LEFs relative to the DEF's folder, so they are given whole here.
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# cell views
+# The DEF reader leaves an abstract for every cell. These are emptied and filled from the cell GDS,
+# keeping the vias that the reader made.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for name in gds.split():
+    layout.read(name)
+
+empty = [cell.name for cell in top.each_child_cell() if layout.cell(cell).is_empty()]
+if empty:
+    raise SystemExit("cells without layout: " + " ".join(sorted(empty)))
+
+stream = pya.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(design).copy_tree(top)
+orphans = [cell.name for cell in stream.each_cell() if cell.name != design and cell.parent_cells() == 0]
+if orphans:
+    raise SystemExit("cells outside the design: " + " ".join(orphans))
+stream.write(out)
+print("wrote %s with %d cells" % (out, stream.cells()))

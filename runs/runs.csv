@@ -10,7 +10,7 @@ top_first_place,romansh_eq,floorplan,4fe4197,,,,,,1902.6,13933,SDFH swapped in; 
 top_first_place,romansh_eq,place,4fe4197,-496.9,-8021.4,9.0,0,,2102.1,15089,ideal clocks; precision controller -496.9 and SRAM increment -40.7; tile outputs read from a pre-CTS view; global route no overflow
 top_place_fixes,romansh_eq,place,4fa4777,-207.7,-1054.4,10.5,0,,2146.8,15344,registered tap magnitudes; tile views after clock tree; scan_en into the tiles -207.7
 top_place_fixes,romansh_eq,place,ef0bb70,-40.2,-251.9,10.4,0,,2161.7,15496,scan_en bounded at 10 ns; UPDATES sum registered ahead; decisions -40.2 and clk -35.6 left
-tile_taps10_route,eq_tile,cts,,-44.8,-82.2,-8.6,,,3078.6,22389,stock tree; setup at SS and hold at FF; clock gates enabled from smp_valid and state_valid miss by 45 and 29 ps
-tile_taps10_route,eq_tile,cts,,-5.1,-7.9,-8.6,,,3075.3,22361,port-enabled gates split into SLVT copies without subtree; skew 65.5 ps SS and 36.4 ps FF
-tile_taps10_route,eq_tile,route,,-1.9,-1.9,-13.9,0,0,3085.6,22455,global-route parasitics; 4159 router markers after the first pass and none after the fifth
-tile_taps10_route,eq_tile,final,,0.0,0.0,-19.4,0,0,3085.6,22455,OpenRCX extraction; sign-off reads -3.4 ps setup at SS and -14.9 ps hold at FF on 84 port registers
+tile_taps10_route,eq_tile,cts,44fc64b,-44.8,-82.2,-8.6,,,3078.6,22389,stock tree; setup at SS and hold at FF; clock gates enabled from smp_valid and state_valid miss by 45 and 29 ps
+tile_taps10_route,eq_tile,cts,44fc64b,-5.1,-7.9,-8.6,,,3075.3,22361,port-enabled gates split into SLVT copies without subtree; skew 65.5 ps SS and 36.4 ps FF
+tile_taps10_route,eq_tile,route,44fc64b,-1.9,-1.9,-13.9,0,0,3085.6,22455,global-route parasitics; 4159 router markers after the first pass and none after the fifth
+tile_taps10_route,eq_tile,final,44fc64b,0.0,0.0,-19.4,0,0,3085.6,22455,OpenRCX extraction; sign-off reads -3.4 ps setup at SS and -14.9 ps hold at FF on 84 port registers

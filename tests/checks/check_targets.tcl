@@ -356,8 +356,8 @@ proc pin_side {bterm} {
 if {$level eq "eq_tile"} {
   set side_rules {
     smp_*          south
-    link_*_in*     west
-    link_*_out*    east
+    link_in*       west
+    link_out*      east
     clk            north
     rst_n          north
     scan_*         north
@@ -424,7 +424,7 @@ if {$level eq "eq_tile" && [info exists position(clk)]} {
       lappend side_faults "output $name west of clk"
     }
   }
-  foreach name [array names position link_*_in*] {
+  foreach name [array names position link_in*] {
     set twin [string map {_in _out} $name]
     if {![info exists position($twin)]} {
       lappend side_faults "$twin missing"

@@ -1,0 +1,13 @@
+# Sign-off of both levels from a clean checkout: tile to GDS and views, top to GDS, then
+# the signoff command at each level and the own checks on the final netlists
+
+.PHONY: signoff signoff-tile signoff-top
+
+signoff: signoff-tile signoff-top
+	$(MAKE) checks CHECK_TILE_NETLIST=build/eq_tile/6_final.v CHECK_TOP_NETLIST=build/romansh_eq/6_final.v
+
+signoff-tile: eq_tile-gds eq_tile-views
+	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j $(THREADS)
+
+signoff-top: signoff-tile romansh_eq-gds romansh_eq-bumps
+	signoff run signoff/romansh_eq.toml --out build/signoff/romansh_eq -j $(THREADS)

@@ -12,7 +12,7 @@ SRAM and steps three tap groups between 8-bit and 4-bit coefficients to save pow
 
 The design is **not signed off**. The RTL, reference model, testbench and both levels'
 constraints are in place. The tile is routed to GDS and a whole sign-off run of it fails
-only on slack (a few picoseconds) and one scan netlist fault. The top is placed within 5%
+only on slack (a few picoseconds), one scan netlist fault and the missing record row. The top is placed within 5%
 of the period and has not yet been through its clock tree, routing or sign-off.
 
 ## Targets and results

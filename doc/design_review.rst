@@ -7,7 +7,10 @@ concrete cases through it step by step. The cases covered ordinary operation, li
 errors and mode changes, and the budgets were recomputed, with one more general pass at
 the end. Only faults that could be shown with a failing
 case were kept. The plan was fixed for each of them before the RTL was written. A second
-review of the fixed plan found two more cases (R2-1 and R2-2). The runs named below are
+review of the fixed plan found two more cases (R2-1 and R2-2). After the RTL freeze the
+tile gates' enable and the top's clock distribution were changed (specification, sections
+"Clocking" and "Clock distribution"), and the changed plan was reviewed again in the same
+way against the requirements alone (R3-1 to R3-12). The runs named below are
 the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two levels.
 
 .. list-table::
@@ -149,3 +152,80 @@ the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two le
      - One swing count per level 1 to 3 that violations at other levels do not clear,
        no count at L = 0, and a level's count cleared when its hold starts.
      - controller
+   * - R3-1
+     - Registering the enable a cycle ahead could change the cycles in which a tile gate is
+       open, for example at a release with ``adc_valid`` high in the first cycle.
+     - none
+     - The registered term is the next value of the reset hold and valid terms given a
+       released reset, and the compute reset is ORed in directly, so the enable equals the
+       planned one in every cycle after the first edge. Worked through power-up, a reset in
+       a stream, a release with a word in the first cycle, an isolated word and toggling
+       ``adc_valid``.
+     - tile gate release check (every gate's enable compared with the planned expression
+       in every cycle, and failing when ``adc_valid`` is left out), reset_compute,
+       reset_both, the four-state reset simulation
+   * - R3-2
+     - ``valid[TILE_LAST_STAGE-2:0]`` needs ``TILE_LAST_STAGE`` of at least 2.
+     - minor
+     - No change. ``TILE_LAST_STAGE`` is 13 with three link hops and cannot fall below 12.
+     - synthesis and lint of the top
+   * - R3-3
+     - In the first cycle of a compute reset the registered term is still 0, so only the
+       direct reset term holds the gates open there.
+     - minor
+     - The direct term stays, and no exception covers its path to the gates.
+     - tile gate release check (no edge missed under reset), sign-off exceptions and slack
+   * - R3-4
+     - The twelve enable registers are unknown at power-up.
+     - none
+     - The direct reset term masks them until the registers load under reset.
+     - four-state reset simulation
+   * - R3-5
+     - With the enable registers clocked at their tap, about 238 ps ahead of the top's
+       mean, ``adc_valid`` would reach them with negative slack.
+     - serious
+     - The enable registers are ordinary top registers on their tap's pad, balanced to the
+       other registers, so ``adc_valid`` keeps its port budget.
+     - top setup at SS
+   * - R3-6
+     - The sample gate's copies take their enable from ``adc_valid``. Buffers between a copy
+       and its registers would clock the copy early and cut that budget.
+     - major
+     - Balance buffers go ahead of each gate copy, never between the copy and its registers.
+     - clock gating checks in sign-off slack at SS
+   * - R3-7
+     - Equal buffer depth does not give equal tap delay, since the strips' wires are longer
+       than the spine's, and the tile gates have no pad.
+     - major
+     - After global routing and again on the routed extraction, every register group and
+       every tile is delayed to the latest of them at SS, tiles ahead of their gates.
+     - clock balance reports of the route and ECO stages, sign-off clocks
+   * - R3-8
+     - Pads sized at SS may not track at FF.
+     - major
+     - Pads and balance buffers are clock buffers of the tiles' own kind, and the balance is
+       reported at FF too.
+     - balance reports at FF, sign-off hold at FF, flat timing at FF
+   * - R3-9
+     - The compute reset reaches all twelve enables across the die.
+     - minor
+     - Nothing more, since it has about a cycle less the tile insertion.
+     - top setup at SS
+   * - R3-10
+     - Scan shift through the enable registers and the gate copies made in the flow.
+     - minor
+     - The enable registers are clocked with the other top registers, every gate copy gets
+       ``scan_en`` on its test enable, and equivalence compares with the new synthesis.
+     - scan shift simulation, sign-off equiv and shift-mode hold
+   * - R3-11
+     - The plan did not say how ``cfg_clk`` is distributed.
+     - minor
+     - The tree builder builds it as before. It clocks only the register port.
+     - sign-off clocks (``cfg_clk`` port registers)
+   * - R3-12
+     - The tile's insertion in its view assumes an input slew, which the gate and its wire
+       set.
+     - minor
+     - The gates are ``ICGx4`` beside each tile's clock pin. The pins read 26 to 45 ps of
+       slew at SS on global-route parasitics (tree stage of run top_third_route).
+     - sign-off clocks (clock slew)

@@ -664,11 +664,16 @@ Clocking
 setup uncertainty is 27 ps and the hold uncertainty 8 ps on every clock. The timing of
 the top ports is given in the Romansh-EQ interface, section "Top ports".
 
-``clk`` enters at the spine. Each tile gets its clock from a root clock gate at the top,
-an ``ICGx1`` behind the wrapper ``eq_clock_gate``. Its enable is the reset hold or any of
-the top's shadow valid bits v0 to v12, and its test enable is ``scan_en``. The gate closes
-once no valid word is in that tile's pipeline and opens again when v0 is set, in time
-for the first tile edge of the next word. Inside the tile every register loads with
+``clk`` enters at the south middle of the spine. Each tile gets its clock from a root
+clock gate at the top, an ``ICGx1`` behind the wrapper ``eq_clock_gate``, whose test
+enable is ``scan_en``. The gate is open in a cycle when the compute reset is asserted,
+when the reset hold is set, or when any of the top's shadow valid bits v0 to v12 is set.
+So it closes once no valid word is in that tile's pipeline and opens again when v0 is
+set, in time for the first tile edge of the next word. All but the first term are known
+a cycle ahead, so each gate registers their next value in a flop placed beside it
+(``g_tile_gate[i].enable_q``) and ORs in the compute reset. The enable's logic then
+ends on a register clocked like the rest of the top, and only that register and the
+compute reset reach the gate. Inside the tile every register loads with
 its stage's valid bit, and synthesis maps these enables to ``ICGx1`` gates. The low-segment
 operand registers of group g load only when the word's flag g is 0, which holds their
 multiplier inputs still at 4 bits, and the low-product registers are gated the same
@@ -682,6 +687,24 @@ acknowledge synchronizer). The ``clk`` domain holds the request synchronizer and
 by the handshake whenever the other domain samples them, so only the request and the
 acknowledge pass through synchronizers. Every synchronizer is an ``eq_sync`` of two
 flops without reset.
+
+Clock distribution
+------------------
+
+The top's tree is built for this die. A trunk of ``BUFx12`` clock buffers runs from the
+pin up the spine to the row channel. From there four branches of equal buffer depth
+reach 32 taps, a binary tree along each of the south strip, the row channel and the
+north strip (eight taps each, at the middles of eighths of the core's width) and one
+along the spine. No trunk buffer drives more than 65 um of wire, and the trunk nets
+drive buffers only, so global routing keeps them on M4 and above.
+
+Each tile gate is clocked from its nearest tap directly. The top's registers near a tap
+are clocked through a pad of clock buffers and a small tree below it, and a gated group
+whose registers lie near several taps gets a copy of its gate at each of them, clocked
+from that tap's pad. Each group of registers is then padded until its mean clock
+arrival matches the tiles' registers, which sit a gate and the tile's own insertion
+(about 208 ps at SS) behind their tap. The pads use the same buffers as the tiles' own
+trees, so the match holds at FF too.
 
 
 Resets
@@ -804,8 +827,8 @@ gradients and picks enter the spine.
 Sizes
 -----
 
-A tile is estimated at 26,000 placed cells, which is about 2,900 um2 of cells (about
-0.11 um2 a cell). At the starting utilization of 62% it needs 2,900 / 0.62 = 4,680 um2,
+The floorplan was sized from an estimate of 26,000 placed cells a tile, which is about
+2,900 um2 of cells (about 0.11 um2 a cell). At the starting utilization of 62% it needs 2,900 / 0.62 = 4,680 um2,
 a square of 68.4 um, and we take about 69 um. Six tile columns then take 414 um and the
 spine about 40 um, and the die is about 475 by 150 um. Horizontally about 21 um remain
 for the channels between tiles, each at most 10 um wide, and for the east and west
@@ -817,6 +840,12 @@ The spine width comes from the SRAMs. A ``fakeram7_256x32`` is 8.36 by 42 um in 
 macros take about 17 um of width and 84 um of height. The rest of the spine, about
 4,600 um2 beside the macros, holds the top's 14,000 cells (about 1,560 um2) with room
 for the pin access of the macros and the routing that meets in the spine.
+
+The routed design is smaller than that estimate. With ``FFE_TAPS`` at 10, the largest value
+that the function allows, the signed-off tile has 22,166 cells (run B of record "Tile hold
+budgets", commit 81a5c7b) and the routed top 22,289 (record "Top, second route", commit
+9a1868e), about 288,300 for the block. The outline fixed below from the scan-inserted netlist
+holds that tile at 62%.
 
 A tile has 406 signal pins with 10 taps, about 1.5 per um of its 276 um edge. The outline
 is fixed at RTL freeze from the first scan-inserted netlist.
@@ -855,8 +884,10 @@ Budgets
        about 835 ps. After the flops' clock to output and setup, about 750 ps remain
        for logic and wire.
    * - cells
-     - 26,000 a tile and 14,000 at the top as placed, about 326,000 for the block.
-       ``FFE_TAPS`` was set after the first synthesis.
+     - about 22,200 a tile and 22,300 at the top as routed, about 288,300 for the block
+       (section "Sizes"). The plan's estimate of 26,000 a tile and 14,000 at the top,
+       about 326,000 in all, sized the floorplan. ``FFE_TAPS`` was set after the first
+       synthesis.
    * - Vt mix
      - LVT base, SLVT at most 25% of cells, RVT where slack allows
    * - clock gating

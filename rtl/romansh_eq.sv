@@ -39,7 +39,8 @@ module romansh_eq
   logic compute_rst_n;
   logic [LAST_STAGE-1:0] valid;
   logic [1:0] reset_hold;
-  logic tile_clock_enable;
+  logic tile_clock_enable_next;
+  logic [TILES-1:0] tile_clock_enable;
   logic [TILES-1:0] tile_clk;
   logic [LANES*SAMPLE_WIDTH-1:0] sample;
   logic [LINK_HOPS-1:0][SMP_BUS-1:0] wrap;
@@ -157,12 +158,31 @@ module romansh_eq
     end
   end
 
-  assign tile_clock_enable = !compute_rst_n || reset_hold != 0 || valid[TILE_LAST_STAGE-1:0] != 0;
+  // Tile gate enables
+  // A gate is open in a cycle when the compute reset is asserted, when reset_hold is set
+  // or when any of valid[TILE_LAST_STAGE-1:0] is set. All but the first term are known a
+  // cycle ahead: tile_clock_enable_next is their value in the next cycle, given that the
+  // compute reset is then released, and each gate registers it next to itself, so that the
+  // enable's logic and its path across the die end on a register clocked like the rest of
+  // the top. The compute reset cannot be known a cycle ahead without reading the
+  // synchronizer's first stage, so it alone reaches the gates from the spine, from one
+  // register through buffers and an OR gate. The flow keeps the twelve registers apart
+  // (synth_keep_registers), since synthesis would merge them.
+  assign tile_clock_enable_next = !compute_rst_n || reset_hold[0]
+    || valid[TILE_LAST_STAGE-2:0] != 0 || adc_valid;
 
   for (genvar i = 0; i < TILES; i++) begin : g_tile_gate
+    logic enable_q;
+
+    always_ff @(posedge clk) begin
+      enable_q <= tile_clock_enable_next;
+    end
+
+    assign tile_clock_enable[i] = enable_q || !compute_rst_n;
+
     eq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tile_clock_enable),
+      .enable      (tile_clock_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (tile_clk[i])
     );

@@ -21,3 +21,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 70.311 um square, 62% of the scan-inserted tile
+[[goal]]
+figure = "die_area_um2"
+max = 4944.0

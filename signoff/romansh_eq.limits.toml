@@ -64,3 +64,8 @@ min = 48
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 497.18 by 165.51 um, the tile array with its channels and spine
+[[goal]]
+figure = "die_area_um2"
+max = 82290.0

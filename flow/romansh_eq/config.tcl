@@ -4,6 +4,8 @@
 set top romansh_eq
 set clock_period_ps 903.3
 set synth_blackboxes {eq_tile}
+# the tile gates' enable registers, one beside each gate
+set synth_keep_registers {g_tile_gate*enable_q}
 
 # macros
 # The tile's views come from the routed tile, written by its own flow beside this build.
@@ -66,9 +68,21 @@ set place_repair_passes 5
 # clock tree
 # The sample gate's enable comes from adc_valid with 500 ps left inside, enough for the gate to
 # sit ahead of its registers on the stock tree, so gates enabled from a port are not split here.
+# The clock distribution (cts_pre) copies gated groups by tap instead.
 set split_port_gates 0
-set sram_clock_pin clk
 set tile_gate_cell ICGx4_ASAP7_75t_L
+# Trunk wires are cut into pieces of at most this length (um), each driven by a clock buffer.
+set trunk_segment 65.0
+# Clock buffers between each tap and the tree below it at first; cts_post adds to them.
+set pad_buffers 1
+# cts_post balances each register group to the tiles' registers within the tolerance (ps), adding
+# up to four buffers a round, one for each balance_step (ps) that the group is early.
+set balance_rounds 8
+set balance_tolerance 10.0
+set balance_step 25.0
+# Slew and capacitance are repaired after the tree with this margin (%), since global routing reads
+# longer wires than the placement estimate.
+set cts_electrical_margin 15
 
 # routing
 # The first run reached 36 spacing markers on M4 to M6 by the ninth pass and stayed there. The router
@@ -80,3 +94,6 @@ set route_passes 12
 # Repair on the routed top's own extraction, with a little margin for sign-off's.
 set eco_setup_margin 5
 set eco_hold_margin 5
+# New repeaters are timed on estimates until the next extraction, which read up to 25% more slew
+# on them (run top_second_route), so repair keeps that much below the limits.
+set eco_electrical_margin 25

@@ -35,39 +35,6 @@ proc tile_insertion {lib_file} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-proc tile_offsets {corner} {
-  set insertion [tile_insertion [lindex [dict get [list slow $::block_libs fast $::fast_block_libs] $corner] 0]]
-  set mean [mean_clock_arrival clk $corner]
-  set offsets {}
-  foreach pin [get_pins u_tile_*/clk] {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    lappend offsets [expr {[dict get $times clk $corner] * 1e12 + $insertion - $mean}]
-  }
-  puts [format "tiles at %s: registers %.1f to %.1f ps from the top's mean of %.1f ps" $corner \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
-  return $offsets
-}
-
-# tile gate tree
-# The gates stand in two rows along the tiles' north edges. A root buffer at the port drives one
-# buffer between the rows, which drives a buffer at the middle of each row, which drives a buffer
-# at the middle of each half row, which drives that half row's three gates.
-proc place_clock_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # spread leaves
 # Behind some gates the tree's last buffer drives registers strung along the die's edges, up to
 # 150 um apart, and the router takes leaf nets on M2 and M3, which gave 208 ps of clock slew at TT
@@ -154,69 +121,144 @@ foreach net [$block getNets] {
 puts "spread leaves: $leaf_copies buffer copies"
 detailed_placement
 
-set rows {}
-foreach iterm $tile_gate_clock_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  dict lappend rows [expr {round($y / 10000.0)}] $iterm
-}
-set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set port_box [[lindex [[$block findBTerm [$register_clock_net getName]] getBPins] 0] getBBox]
-set row_ys {}
-dict for {key pins} $rows {
-  set ys {}
-  foreach iterm $pins {
-    lappend ys [lindex [[$iterm getInst] getLocation] 1]
-  }
-  lappend row_ys [mean $ys]
-}
-set root_net [place_clock_buffer tile_clock_root [$port_box xMin] [expr {[$port_box yMax] + 2000}] $register_clock_net]
-set center_net [place_clock_buffer tile_clock_center $die_center [mean $row_ys] $root_net]
-set row 0
-dict for {key pins} $rows {
-  set row_y [lindex $row_ys $row]
-  set row_net [place_clock_buffer tile_clock_row_$row $die_center $row_y $center_net]
-  foreach side {west east} {
-    set half {}
-    set xs {}
-    foreach iterm $pins {
-      set x [lindex [[$iterm getInst] getLocation] 0]
-      if {($side eq "west") == ($x < $die_center)} {
-        lappend half $iterm
-        lappend xs $x
+# register balance
+# Each group of registers, those below a tap's pad without a gate and those behind each gate,
+# is delayed by clock buffers ahead of it until its mean clock arrival at SS is within
+# balance_tolerance of the tiles' registers (a tile gate's clock, the gate and the tile's own
+# insertion). Buffers of the tree's own kind track the tiles' trees across the corners.
+proc tap_of_net {net} {
+  # the tap register net or the gate that a clock net hangs below, walking up through buffers
+  while {$net ne "NULL"} {
+    if {[string match tap_*_regs [$net getName]]} {
+      return [list tap $net]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    set half_net [place_clock_buffer tile_clock_${row}_$side [mean $xs] $row_y $row_net]
-    foreach iterm $half {
-      $iterm connect $half_net
+    if {$driver eq ""} {
+      return {}
+    }
+    set kind [cell_kind [[$driver getMaster] getName]]
+    if {$kind eq "clock_gate"} {
+      return [list gate $driver]
+    }
+    if {$kind ni {buffer inverter}} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc register_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[cell_kind [[$inst getMaster] getName]] ne "flop"} continue
+    set iterm [$inst findITerm CLK]
+    set group [tap_of_net [$iterm getNet]]
+    if {$group eq ""} continue
+    if {[lindex $group 0] eq "gate" && ![string match tap_*_regs [[[[lindex $group 1] findITerm CLK] getNet] getName]]} continue
+    dict lappend groups $group [$inst getName]/CLK
+  }
+  return $groups
+}
+
+proc group_mean {pins corner} {
+  # the arrivals below are read from the timer's paths, which only a timing query brings up to date
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals clk $corner]} {
+      lappend times [expr {[dict get $arrivals clk $corner] * 1e12}]
     }
   }
-  incr row
+  if {![llength $times]} {
+    return {}
+  }
+  return [mean $times]
 }
-detailed_placement
 
+proc tile_target {corner} {
+  sta::worst_slack_cmd max
+  set insertion [tile_insertion [lindex [dict get [list slow $::block_libs fast $::fast_block_libs] $corner] 0]]
+  set times {}
+  foreach pin [get_pins u_tile_*/clk] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk $corner]} {
+      error "no clock arrival at [get_full_name $pin]: $arrivals"
+    }
+    lappend times [expr {[dict get $arrivals clk $corner] * 1e12 + $insertion}]
+  }
+  return [mean $times]
+}
+
+# The timer keeps its clock network from before the edits above, so the constraints are read
+# again, as the stage does after this hook, with the tree built.
 set ::clock_tree_built 1
-estimate_parasitics -placement
-set arrivals {}
-foreach iterm $tile_gate_clock_pins {
-  lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
-}
-puts [format "tile gates: clock at %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-
-# tile balance
-# Everything on the port's net but the tile gate tree is delayed together until the tiles'
-# registers are no later than the top's mean at SS.
-set tile_root [$block findInst tile_clock_root]
-for {set step 0} {$step < 12} {incr step} {
+read_sdc $::env(FLOW_SDC)
+set groups [register_groups]
+puts "register groups: [dict size $groups]"
+for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
-  set late [tcl::mathfunc::max {*}[tile_offsets slow]]
-  tile_offsets fast
-  if {$late <= 0} break
-  set loads {}
-  foreach iterm [$register_clock_net getITerms] {
-    if {[$iterm getInst] ne $tile_root} {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set target [tile_target slow]
+  set late 0
+  set added 0
+  set spread {}
+  dict for {group pins} $groups {
+    set arrival [group_mean $pins slow]
+    if {$arrival eq ""} continue
+    lappend spread $arrival
+    set short [expr {$target - $arrival}]
+    if {$short <= $balance_tolerance} {
+      if {$short < -$balance_tolerance} {
+        incr late
+      }
+      continue
+    }
+    # the pins to delay: a gate's clock pin, or every load of the tap's register net but its gates
+    lassign $group kind object
+    if {$kind eq "gate"} {
+      set loads [list [get_pins [$object getName]/CLK]]
+    } else {
+      set loads {}
+      foreach iterm [$object getITerms] {
+        if {[$iterm isOutputSignal] || [cell_kind [[[$iterm getInst] getMaster] getName]] eq "clock_gate"} continue
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $loads]} continue
+    set count [expr {min(4, max(1, int($short / $balance_step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -load_pins $loads -buffer_cell $clock_buffer -buffer_name register_pad -net_name register_pad
+    }
+    incr added $count
+  }
+  puts [format "balance round %d: tiles' registers at %.1f ps, groups at %.1f to %.1f ps, %d buffers added, %d groups late" \
+    $round $target [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $added $late]
+  detailed_placement
+  if {!$added} break
+}
+
+# After insert_buffer the groups' pin lists still hold; report both corners.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set means {}
+  dict for {group pins} $groups {
+    set arrival [group_mean $pins $corner]
+    if {$arrival ne ""} {
+      lappend means $arrival
     }
   }
-  insert_buffer -load_pins $loads -buffer_cell $clock_delay_cell -buffer_name register_delay -net_name register_delay
-  detailed_placement
+  puts [format "balance at %s: tiles' registers at %.1f ps, register groups at %.1f to %.1f ps, top mean %.1f ps" \
+    $corner [tile_target $corner] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [mean_clock_arrival clk $corner]]
 }
+
+# electrical repair with margin
+estimate_parasitics -placement
+repair_design -slew_margin $cts_electrical_margin -cap_margin $cts_electrical_margin
+detailed_placement

@@ -52,7 +52,8 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
-repair_design
+source_hook eco_clock
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $place_repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 

@@ -27,6 +27,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+source_hook route_gr
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $place_repair_passes
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin

@@ -38,6 +38,14 @@ foreach module $synth_blackboxes {
 read_slang -D SYNTHESIS --top $top {*}$::env(FLOW_RTL)
 hierarchy -check -top $top
 
+# registers that the RTL repeats on purpose, each beside the cell it feeds, kept apart from the
+# merge of equal registers (a level lists their output wires in synth_keep_registers)
+if {[info exists synth_keep_registers]} {
+  foreach pattern $synth_keep_registers {
+    setattr -set keep 1 w:$pattern %ci1 c:* %i
+  }
+}
+
 # coarse
 synth -flatten -top $top -run :fine
 

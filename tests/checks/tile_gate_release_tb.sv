@@ -188,6 +188,25 @@ module tile_gate_release_tb;
     sample(clk_edge);
   end
 
+  // gate enables
+  // Each gate registers its enable a cycle ahead. In every cycle after the first edges it must
+  // equal the enable as first planned, the compute reset, the reset hold or any of the valid
+  // bits of the stages that reach the tiles, read from the state that the last edge left.
+  localparam int TILE_LAST_STAGE = 12 + eq_pkg::STAGE_SHIFT;
+  int enable_checks;
+  int enable_misses;
+  logic enable_planned;
+
+  always @(negedge clk) begin
+    enable_planned = !dut.compute_rst_n || dut.reset_hold != 0 || dut.valid[TILE_LAST_STAGE-1:0] != 0;
+    if (!$isunknown(enable_planned)) begin
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        enable_checks++;
+        if (dut.tile_clock_enable[tile] !== enable_planned) enable_misses++;
+      end
+    end
+  end
+
   // stimulus, driven at falling clk edges
   integer seed = 7;
 
@@ -279,6 +298,7 @@ module tile_gate_release_tb;
 
     $display("tile gate release: %0d releases, %0d tiles, edges from e+2 %0d to %0d (exactly %0d wanted), misses %0d of %0d, stopped under reset %0d, %0d words out",
              releases, TILE_COUNT, after_lowest, after_highest, HOLD_EDGES, after_misses, tile_releases, under_misses, words_out);
+    $display("gate enables: %0d of %0d gate cycles differ from the planned enable", enable_misses, enable_checks);
 
     reason = "";
     if (releases == 0) begin
@@ -296,6 +316,10 @@ module tile_gate_release_tb;
                          after_misses, tile_releases, after_lowest, after_highest);
     end else if (under_misses != 0) begin
       reason = $sformatf("tile clock stopped under compute reset on %0d of %0d tile resets", under_misses, tile_releases);
+    end else if (enable_checks == 0) begin
+      reason = "no gate enable compared";
+    end else if (enable_misses != 0) begin
+      reason = $sformatf("gate enable differs from the planned enable on %0d of %0d gate cycles", enable_misses, enable_checks);
     end
     if (reason == "") begin
       $display("GATE PASS");

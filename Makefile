@@ -8,6 +8,7 @@ export THREADS
 all: bench-run
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include model/model.mk
 -include signoff/signoff.mk

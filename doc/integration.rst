@@ -1,85 +1,589 @@
-=======================
+======================
 Romansh-EQ integration
-=======================
+======================
 
-These notes are for the chip team that places eight copies of Romansh-EQ on the DSP die. The
-block's function, ports and registers are in the specification and the interface document.
-Here we cover what the chip needs to provide and what it gets back.
+Romansh-EQ is delivered as a hard macro, ``romansh_eq``, which the chip places eight times, once
+for each lane of the 800G DSP. The macro is a rectangle of 497.178 by 165.51 um. It holds twelve
+``eq_tile`` partitions in two rows and the top's spine with four ``fakeram7_256x32`` SRAMs. Samples
+come in on the south edge from the deserializer, decisions leave on the north edge for the FEC,
+and the register port, both resets and the scan ports are on the west edge. Signals are routed
+on M1 to M7 inside the macro, and M8 and M9 carry its power mesh, which the chip feeds from bumps.
 
-Outline and pins
-================
+The notes below give what the chip needs to place, connect, feed and time the eight copies. The
+function, the ports and the registers are in the Romansh-EQ specification and interface
+documents. Every figure comes from the current layouts: the top of run ``top_second_route`` (flow
+at commit 9a1868e) on the tile of run B of record "Tile hold budgets" (flow at commit 08b6478).
+Figures that we measured for this hand-off were made by the make targets named with them, on the
+working tree of commit 5cce871.
 
-The block is a rectangle of 497.18 by 165.51 um. Samples enter on the south edge, with each
-tile's 28 sample bits grouped under its column, so the deserializer should abut the south edge
-in lane order (lane 0 under the spine's east side, see the floorplan in the specification).
-Decisions leave on the north edge in the same column order. The register port, both resets and
-the scan ports are on the west edge. ``clk`` enters on the south edge at the spine.
+The block is not signed off. The top's sign-off run of ``top_second_route`` fails on setup at the
+tile gates' enables (-120.9 ps at SS), port skew, clock slew, slew on 50 pins and the VSS drop
+under the north tiles (4.94%), as listed in ``signoff/pending``. The views below are those of that
+layout and will be built again from the next one.
 
-Signals are routed on M1 to M7 inside the block. M8 and M9 carry the power mesh, which the chip
-feeds from bumps (see Power).
 
-Clocks and resets
-=================
+Hand-off files
+==============
 
-``clk`` is the compute clock at 903.3 ps and must be phase-aligned with the deserializer that
-drives ``adc_data``. ``cfg_clk`` runs at 8 ns and is asynchronous to ``clk``. In scan shift both
-clock ports carry the 10 ns scan clock.
+``make handoff`` builds the views from both levels' final databases into ``build/handoff/``, one
+folder a level, with ``SHA256SUMS`` beside them. The source folders are the make variables
+``HANDOFF_TILE_SOURCE`` and ``HANDOFF_TOP_SOURCE`` (by default ``build/eq_tile`` and
+``build/romansh_eq``). Each file is built again when the contents of its inputs change.
 
-Inside the block the tiles' clocks pass the twelve tile gates, which are fed by a tree of their
-own from the ``clk`` pin, and the top's registers are delayed until they meet the tiles'
-registers. The mean clock arrival at the top's registers is about 527 ps at SS and 317 ps at FF
-after the clock tree stage of run ``top_first_route``, and every port budget below counts from
-that arrival. The latency is a placement estimate until the top has been extracted.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and are synchronized inside. ``rst_n``
-must be held low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk``
-cycles. Either may be asserted alone. The specification says what each does.
+   * - File (``romansh_eq`` and ``eq_tile`` alike)
+     - Contents
+   * - ``LEVEL.gds``
+     - layout as streamed by the flow, with the tile's layout inside the top
+   * - ``LEVEL.lef``
+     - abstract: signal pins, supply straps above the signal layers as pins, every signal layer
+       blocked
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), for max analysis
+   * - ``LEVEL_slow_early.lib``, ``LEVEL_fast_early.lib``
+     - the same models with the earliest clock-to-output delays, for min analysis
+   * - ``LEVEL.v``
+     - final netlist (the top instantiates ``eq_tile`` and ``fakeram7_256x32``)
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+Each Liberty model is written in an openroad session of its own from the level's flow
+constraints, with no driving cell on the clock ports and zero source latency, so the chip's own
+tree and drivers are not counted twice. The top's model is built on the tile's hand-off models.
+The platform has one set of extraction rules, so each level has one SPEF, which is read at both
+corners, as the flow and sign-off read it. A flat analysis reads the top's SPEF for the top and the
+tile's SPEF once for every instance ``u_tile_0`` to ``u_tile_11`` (``read_spef -path``).
+
+The SDC files are the sign-off constraints of each mode, written back after they have been read
+on the routed layout at both corners. Each port delay counts from the register whose clock
+arrival is nearest the mean of the top's registers, which the file names as the reference pin,
+so the files read without the sign-off helper that computes it.
+
+The top's GDS holds the SRAM as an empty cell named ``fakeram7_256x32``, because the platform's
+memory has no layout. The chip must merge the memory's layout into that cell, which the four
+instances ``u_histogram.g_ram[0].u_ram.u_macro`` to ``g_ram[3]`` place.
+
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 497.178 by 165.51 um (82,288 um2)
+   * - Core, inside the outline
+     - 2.16 um margin on every side
+   * - Tiles
+     - 70.311 um square, south row at y = 6.48 um in R0, north row at y = 86.4 um in MY
+   * - SRAMs
+     - 8.36 by 42 um, two facing columns at x = 229.554 and 259.254 um, y = 28.08 and 96.12 um
+   * - Orientation on the die
+     - R0 only
+   * - Origin grid
+     - 0.048 um in x and y
+   * - Placement halo
+     - 1.08 um on every side
+   * - Routing keep-out
+     - none beyond the LEF's blockages
+
+Every copy is placed in R0. Inside the macro the north row of tiles is mirrored about the
+vertical axis (MY), so that every ring link leaves from the downstream side of its tile. That
+mirror is already in the layout and the views, and the chip needs to do nothing about it. The
+tile outline is not a multiple of the M5 pitch and the row height, so the north row sits 33 nm
+off the site grid to keep its pins on the tracks.
+
+The whole macro has been checked in R0 only. Its outline is 10,357.875 by 3,448.125 pitches of
+the 48 nm M4 and M5 tracks, so a copy mirrored about the vertical axis (MY) lands its edge pins on
+the chip's tracks only with its origin at 30 nm modulo 48 nm. Its straps and bump sites would
+still form a regular lattice, but the register port would move to the east edge and the lane
+order along the south and north edges would reverse. No DRC or LVS run covers a mirrored copy, so
+MY is not allowed as delivered. MX and R180 are not allowed either, because they would put the
+samples on the north edge, away from the deserializer.
+
+The origin must lie on the 48 nm grid in both axes. The edge pins sit on the block's M4 and M5
+tracks, which start 12 nm from its origin, as the platform's tracks start 12 nm from the die's.
+Copies that share one bump lattice must also be placed a multiple of 50 um apart. A copy pitch of
+600 um along the lane row, for example, meets both.
+
+Keep the chip's rows 1.08 um away from every edge, as the top keeps its own rows away from the
+tiles and SRAMs, so that the chip's taps and rails do not run up to the macro's boundary. The LEF
+blocks M1 to M7 over the whole outline, so the chip's router needs no further keep-out. M8 and
+M9 carry only the macro's supply straps, which the LEF gives as pins, and the chip may route
+between them.
+
+
+Pins
+====
+
+Signal pins are 24 nm wide and 84 nm deep on the edge, on M5 for the south and north edges and on
+M4 for the west edge. ``make handoff-pins`` checks every pin of the LEF against the edge given in
+the interface document and fails on any other edge (``make handoff-pins-bad`` shows it failing
+on a copy with ``dec_valid`` moved to the south edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 24 44
+
+   * - Edge
+     - Ports
+     - Pin centre (um)
+     - Note
+   * - south
+     - ``clk``
+     - x = 248.508
+     - at the spine, beside ``adc_valid``
+   * - south
+     - ``adc_valid``
+     - x = 248.604
+     -
+   * - south
+     - ``adc_data[335:0]``
+     - x = 71.676 to 423.516
+     - grouped by tile column, each group holding the lanes of the south tile and of the north
+       tile above it (lanes 0 to 3 and 20 to 23 at x = 268.8 to 272.0, lanes 8 to 15 at x = 418.2
+       to 423.5, lanes 32 to 39 at x = 71.7 to 74.9)
+   * - north
+     - ``dec_valid``
+     - x = 258.588
+     -
+   * - north
+     - ``dec_data[95:0]``
+     - x = 77.532 to 420.156
+     - in the same column groups as the samples
+   * - west
+     - ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+     - y = 78.300, 78.396, 78.492
+     -
+   * - west
+     - ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``scan_en``
+     - y = 78.588 to 78.876
+     -
+   * - west
+     - ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+     - y = 78.972 to 86.172
+     -
+   * - west
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - y = 86.268 to 87.900
+     -
+
+The exact position of every bit is in the LEF. The east edge has no pins.
+
+
+Power
+=====
+
+The macro has one supply pair, VDD and VSS at 0.7 V nominal. Its mesh runs over the whole
+outline on M8 (horizontal) and M9 (vertical), with straps 1.2 um wide on a 5 um pitch for each
+rail. The LEF gives every M8 and M9 strap as a pin of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M9 straps, x (um)
+     - M8 straps, y (um)
+     - Bump sites, centre (um)
+   * - VDD
+     - 5.06 + 5 k to 6.26 + 5 k, k = 0 to 97
+     - 5.06 + 5 k to 6.26 + 5 k, k = 0 to 31
+     - (21.91 + 50 i, 16.91 + 50 j), i = 0 to 9, j = 0 to 2
+   * - VSS
+     - 2.56 + 5 k to 3.76 + 5 k, k = 0 to 98
+     - 2.56 + 5 k to 3.76 + 5 k, k = 0 to 32
+     - (46.91 + 50 i, 41.91 + 50 j), i = 0 to 8, j = 0 to 2
+
+The bumps of each rail stand on a 50 um square lattice with 16 um pads, and the two rails are
+offset by half a pitch in both directions. Each pad feeds the M9 straps of its rail where they
+cross the M8 straps of that rail under it (nine points a pad), and the drop analysis takes exactly
+these points (``flow/romansh_eq/bumps.toml``). The chip must place its bumps of each copy on these
+sites. Its own M8 and M9 mesh may also join the straps where they meet the outline.
+
+Static IR drop is limited to 3% of the supply on each rail, measured from the bump sites. The
+drops of the two levels add, so 2.5% is given to the top and 0.5% to each tile. Drop in the
+chip's bumps and package is outside the 3%. The tile drops 0.45% (sign-off of run B, each SRAM at
+2 mW). The top of ``top_second_route`` drops 1.27% on VDD and 4.94% on VSS, where one row
+channel under the north tiles lost its straps, which is open.
+
+
+Clocks
+======
+
+``clk`` is the compute clock at 903.3 ps (1.107 GHz) and enters on the south edge at the spine.
+``cfg_clk`` is the register port's clock at 8 ns, asynchronous to ``clk``, and enters on the west
+edge. In scan shift both ports carry a 10 ns clock. The uncertainty that the block was closed
+with is 27 ps for setup and 8 ps for hold.
+
+Inside, ``clk`` drives the top's registers through a tree that delays them to meet the tiles'
+registers, which sit behind the twelve tile gates and each tile's own 208 ps of insertion. The
+timing models carry the insertion delay from each clock pin to the registers behind it as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge, no derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS, earliest to latest (ps)
+     - FF, earliest to latest (ps)
+     - Mean at the top's registers, SS and FF (ps)
+   * - ``romansh_eq`` ``clk``
+     - 415.1 to 664.9
+     - 257.1 to 446.5
+     - 534.8 and 331.7
+   * - ``romansh_eq`` ``cfg_clk``
+     - 161.6 to 208.7
+     - 98.9 to 133.8
+     - 207.0 and 118.7
+   * - ``eq_tile`` ``clk``
+     - 185.9 to 230.6
+     - 112.6 to 139.8
+     -
+
+The insertion delays are those of the hand-off models (``make handoff``), and the means are from
+flat timing of ``top_second_route`` (``make flat-timing``).
+
+Every port budget of the block counts from the mean clock arrival at its registers, not from the
+pin. The chip's tree must therefore reach the ``clk`` pin 534.8 ps (SS) and 331.7 ps (FF) earlier
+than it reaches the chip's registers that drive ``adc_data`` and take ``dec_data``, and
+``cfg_clk`` 207.0 ps and 118.7 ps earlier than the register port's master. In a chip tree
+builder this is the ``clk`` pin as a sink with that insertion. For example, if the deserializer's
+output registers are clocked 700 ps after the chip's clock root at SS, the tree should reach each
+copy's ``clk`` pin at 165 ps. Any difference between the two arrivals comes off the sample and
+decision budgets below. The Liberty models include the internal insertion in every arc, so a chip
+analysis with the models needs no further latency for the macro.
+
+
+Resets
+======
+
+``rst_n`` (compute) and ``cfg_rst_n`` (configuration) enter on the west edge. Both are asynchronous
+and active low. Each goes straight to a two-flop synchronizer in its own domain, and its path is
+bounded to one compute cycle, so the chip's reset nets only need to be free of glitches. The
+compute reset reaches the tiles one register later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - low for 8 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - low for 4 ``cfg_clk`` cycles
+   * - both together
+     - the same, each in its own clock
+
+The resets may be asserted and released in either order. Let e be the first ``clk`` edge that sees
+``rst_n`` high. Words with ``adc_valid`` high up to edge e+1 are discarded, and from e+2 on they
+are taken. A register access raised while the compute domain is in reset waits until it has left
+reset. The port ignores requests while ``cfg_rst_n`` is low, so the master should drop
+``cfg_req`` during that reset. Every register returns to its reset value with a compute reset, so
+the configuration must be written again after each one. What each reset does to traffic and to
+accesses in flight is given in the specification, section "Resets", and the interface document,
+section "Resets at the register port".
+
 
 Port timing
 ===========
+
+The budgets are the specification's and are those of the SDC files. Every port is modelled with a
+``BUFx4f_ASAP7_75t_R`` driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
+     - Outside the block, max (ps)
+     - Outside the block, min (ps)
    * - ``adc_valid``, ``adc_data``
      - ``clk``
-     - input delay up to 400 ps
+     - input delay 400
+     - 0
    * - ``dec_valid``, ``dec_data``
      - ``clk``
-     - output delay up to 360 ps
-   * - ``cfg_*``
+     - output delay 360
+     - 0
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - ``cfg_clk``
-     - input and output delay up to 4 ns
-   * - ``scan_*``
-     - shift clock
-     - 5 ns
+     - input delay 4,000
+     - 0
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - output delay 4,000
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - shift clock, 10 ns
+     - 5,000
+     - 0
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - path to the synchronizer at most 903.3
+     - no hold check
 
-Budgets count from the mean clock arrival at the block's port registers, and every port is
-modelled with a ``BUFx4f_ASAP7_75t_R`` driver and a 5 fF load.
+In the shift mode the inputs ``adc_valid``, ``adc_data`` and the register port take the shift
+budget as well. Relative to the pin, the models give the sample inputs a setup time of -339.9 to
+-113.3 ps and a hold time of 212.8 to 379.9 ps at SS (-220.0 to -83.9 ps and 156.9 to 244.6 ps at
+FF). The decisions leave 582.6 to 926.5 ps after the ``clk`` pin at SS (338.7 to 557.1 ps at FF),
+and the earliest is 565.3 ps at SS and 329.8 ps at FF. ``dec_valid`` is the latest, because its
+register also drives the top's own logic and its pin is reached through a hold buffer and three
+repeaters.
 
-Power
-=====
+The models were compared port by port with flat timing of the same netlists and parasitics
+(``make handoff-liberty``, which fails on a difference of more than 5 ps). Flat timing here is
+OpenSTA with both netlists, the top's SPEF and the tile's SPEF on each of the twelve instances,
+under the conditions of the models (clocks propagated from the pins, no derate, no uncertainty,
+outputs at 5 fF). The difference is model less flat, so a positive setup or hold figure is
+pessimistic and a positive earliest clock-to-output figure is optimistic for hold at the
+receiving register.
 
-The block is fed on M9 from bumps on a 50 um lattice for each rail, the two rails offset by
-half a pitch, with 16 um pads. The feed points that the block's drop analysis uses are in
-``flow/romansh_eq/bumps.toml``. The drop budget is 2.5% at the top and 0.5% in each tile, with
-each SRAM counted at 2 mW. The top's first routed layout drops 1.27% on VDD and 1.36% on
-VSS (run ``top_first_route``).
+.. list-table:: Model less flat timing, worst port of each group (range over the group)
+   :header-rows: 1
 
-Views
-=====
+   * - Ports
+     - Figure
+     - Arcs
+     - SS (ps)
+     - FF (ps)
+   * - ``adc_valid``, ``adc_data``
+     - setup
+     - 674
+     - 0.0
+     - 0.0
+   * - ``adc_valid``, ``adc_data``
+     - hold
+     - 674
+     - 0.0
+     - 0.0
+   * - ``dec_valid``, ``dec_data``
+     - clock to output, latest
+     - 194
+     - -1.9 (-1.9 to -0.7)
+     - -1.1 (-1.1 to -0.5)
+   * - ``dec_valid``, ``dec_data``
+     - clock to output, earliest (``_early``)
+     - 194
+     - +3.9 (-1.9 to +3.9)
+     - +2.2 (-1.1 to +2.2)
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - setup
+     - 92
+     - 0.0
+     - 0.0
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - hold
+     - 92
+     - 0.0
+     - 0.0
+   * - ``cfg_ack``, ``cfg_rdata``
+     - clock to output, latest
+     - 66
+     - -1.4 (-1.4 to -0.8)
+     - -0.9 (-0.9 to -0.6)
+   * - ``cfg_ack``, ``cfg_rdata``
+     - clock to output, earliest (``_early``)
+     - 66
+     - -1.4 (-1.4 to -0.8)
+     - -0.9 (-0.9 to -0.6)
 
-``make signoff`` writes the block's netlist, SDC, SPEF, LEF, GDS and Liberty at the slow and fast
-corners under ``build/``. The tile's views (LEF with its M6 straps as drawn, Liberty per corner)
-are written in one session per corner. Only the tile's have been produced so far. The top's
-views follow once the top is routed.
+An arc is one port bit and one edge. Setup and hold agree to 0.1 ps. The clock-to-output tables
+are off by up to 1.9 ps, because the model evaluates its driver at the load alone where the
+flat analysis adds the wire. The earliest arrival at ``dec_valid`` is 3.9 ps late at SS, because the
+view script measures 4.7 ps less difference between its latest and earliest arrival than flat
+timing does. We have not found the cause of that difference.
+
+The first models gave every output its latest arrival only, as OpenSTA writes them, for min and
+max analysis alike. The earliest arrival at the decision pins is up to 41.7 ps sooner at SS
+(14.6 to 41.7 ps, with ``dec_valid`` the largest) and up to 10.8 ps sooner at the register port,
+because the minimum analysis takes the cells' smaller input capacitance and the faster edges that
+follow. Hold at the chip's receiving registers would then have passed with up to 41.7 ps it does
+not have. The view script now writes each model twice. The ``_early`` model holds the earliest
+arrivals, measured in the same session and taken off the latest model's delay tables. It must be
+read for min analysis (``read_liberty -min`` in OpenSTA).
+
+The models carry no derate and no uncertainty. Chip timing applies its own, but a derate on the
+model's arcs does not reach the clock tree and logic inside the block behind a setup or hold
+arc. The same ``make handoff-liberty`` run times the worst port of each group once more with the
+block's 5% derates.
+
+.. list-table:: Change of each group's worst figure under 5% derates in flat timing
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS (ps)
+     - FF (ps)
+   * - ``adc_valid``, ``adc_data``
+     - setup time, hold time
+     - +14.5, +24.5
+     - +8.6, +16.7
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - setup time, hold time
+     - +15.3, +13.6
+     - +9.8, +9.3
+   * - ``dec_valid``, ``dec_data``
+     - latest, earliest clock to output
+     - +46.4, -28.3
+     - +27.9, -16.5
+   * - ``cfg_ack``, ``cfg_rdata``
+     - latest, earliest clock to output
+     - +16.3, -14.4
+     - +9.1, -8.3
+
+The output figures are what a 5% derate on the model's own clock-to-output arcs gives as well
+(5% of the latest 926.5 ps at SS is 46.3 ps), so the chip's derates cover them. The setup and hold times
+of the inputs are check arcs, which a delay derate does not change.
+
+A chip analysis with the models must therefore keep 14.5 ps of setup and 24.5 ps of hold margin
+at the sample inputs at SS (8.6 ps and 16.7 ps at FF), and 15.3 ps and 13.6 ps at the register
+port, or time the interfaces with the SDC budgets above, which the block's sign-off covers with
+its derates.
+
 
 Scan
 ====
 
-There are nine chains. Chains 0 to 7 are on ``clk`` and each runs through six tile chains, and
-chain 8 holds the ``cfg_clk`` flops. ``scan_en`` drives the test enable of every clock gate, so
-gated flops shift while it is high.
+Scan is full scan with the chains stitched in the layout. Both clock ports carry the 10 ns shift
+clock while ``scan_en`` is high, and ``scan_en`` drives the scan enable of every flop and the test
+enable of every clock gate, so gated flops shift as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length (flops)
+     - Path
+   * - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 3,686
+     - ``scan_in[m]``, tile chains 6m to 6m+5, the top's own flops, ``scan_out[m]``
+   * - 3, 7
+     - ``clk``
+     - 3,687
+     - as above
+   * - 8
+     - ``cfg_clk``
+     - 84
+     - the register port's flops
+
+Tile chain 4t + j is chain j of tile t. Each tile has four chains of 573 flops. The lengths are
+from the scan shift simulation of the final netlists (``make scan-shift`` on
+``top_second_route``), which passed on every chain. Chains 3 and 7 invert an odd number of times
+from end to end, the others an even number.
+
+``scan_en`` must be stable at every shift clock edge. Raise it at least one shift period (10 ns)
+before the first shift edge and lower it at least one shift period before the capture edge,
+since the block bounds its paths to 10 ns and times them in the shift mode with 5 ns outside the
+block. ``scan_in`` and ``scan_out`` have 5 ns outside the block on the shift clocks. Hold both
+resets high while shifting. No chain crosses between ``clk`` and ``cfg_clk``, so the two shift
+clocks need not be aligned.
+
+
+Power results
+=============
+
+Power is measured at TT (0.7 V, 25 C) on the final netlists with routed parasitics at both levels,
+with activity from gate-level simulation of the testbench runs in each state
+(``make power-results``, which also runs the power-state check). Full load is the ``workload``
+run (all groups at 8 bits, adaptation on), idle the ``idle`` run (lane up, ``adc_valid`` low), and
+partial load the ``partial`` run (all three tap groups at 4 bits). The tile column is the mean of
+the twelve tiles. Each SRAM is counted at 2 mW in every state, apart from the standard cells.
+
+.. list-table:: Block
+   :header-rows: 1
+
+   * - State
+     - Bench run, window
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - full load
+     - ``workload``, 2,000 cycles
+     - 114.96
+     - 66.32
+     - 0.474
+     - 181.76
+     - 8.0
+     - 189.76
+   * - idle
+     - ``idle``, 560 cycles
+     - 3.68
+     - 1.44
+     - 0.635
+     - 5.75
+     - 8.0
+     - 13.75
+   * - partial load
+     - ``partial``, 1,500 cycles
+     - 87.58
+     - 50.11
+     - 0.525
+     - 138.21
+     - 8.0
+     - 146.21
+
+.. list-table:: One tile (mean of the twelve)
+   :header-rows: 1
+
+   * - State
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Range over the tiles (mW)
+   * - full load
+     - 8.764
+     - 4.934
+     - 0.036
+     - 13.734
+     - 13.659 to 13.955
+   * - idle
+     - 0.000
+     - 0.000
+     - 0.048
+     - 0.048
+     - 0.048
+   * - partial load
+     - 6.488
+     - 3.592
+     - 0.040
+     - 10.120
+     - 10.047 to 10.321
+
+Simulated activity covers 952,262 of the block's 953,757 leaf pins (99.84%) in every state,
+including every pin of every flop and clock gate. The other 1,495 pins take no activity from the
+simulation. The top's own cells take 16.94 mW at full load, 5.17 mW idle and
+16.78 mW at partial load. In the idle state the tile gates are closed, so a tile draws only its
+leakage. Idle is 3.2% of full load in standard-cell power (at most 15%), and partial load 76.0%
+(77.1% with the SRAMs, at most 80%), as the power-state check reports. The totals with the SRAMs
+are estimates, because the 2 mW a macro is an assumption for a memory that has a typical view
+only. Leakage changes with the state, since the cells' leakage depends on their input states.
+The sign-off run's own power check reports 140.4 mW for the workload run of the same layout, from
+its own activity over that run.
+
+
+Estimates and open items
+========================
+
+The SRAM has a typical view only (``fakeram7_256x32``), which is read at every corner with its
+delays derated by 10% each way. Every figure that passes through the SRAM is therefore an
+estimate: its 2 mW a macro, the block totals that include it, and the drop analysis of the top,
+which counts the same 2 mW. None of the port figures above passes through an SRAM. The halo and
+the latency target are derived from the block's own rules and have not been checked in a chip
+floorplan.
+
+Open on ``top_second_route`` and listed in ``signoff/pending``: setup -120.9 ps at SS inside the
+top, hold -0.9 ps at FF on ``cfg_wdata[29]``, port register skew up to 112.1 ps from the mean
+(the budgets above assume the mean), clock slew, slew on 50 pins, and the VSS drop of 4.94%.

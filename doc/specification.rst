@@ -850,7 +850,10 @@ holds that tile at 62%.
 A tile has 406 signal pins with 10 taps, about 1.5 per um of its 276 um edge. The outline
 is fixed at RTL freeze from the first scan-inserted netlist.
 
-The RTL is frozen at commit ef0bb70, the last that changed ``rtl/``. The scan-inserted tile
+The RTL was frozen at commit ef0bb70. It changed once after that, at commit 5505284, where
+the top registers the tile gates' enable beside each gate (section "Clocking"), since the
+top's sign-off had found the enable's path across the die 120.9 ps short (record "Top,
+second route"). The tile's RTL is unchanged since the freeze. The scan-inserted tile
 netlist of that RTL (2,880 um2 at the floorplan) gives a core of 68.15 um square at 62%, so
 the tile outline is 70.311 um square with its 1.08 um margins. The die that follows from it,
 with the spine, channels and margins above, is 497.18 by 165.51 um.

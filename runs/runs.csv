@@ -28,3 +28,7 @@ top_second_route,romansh_eq,cts,9a1868e,1.9,0.0,-2.7,,,2547.6,18407,13 copies of
 top_second_route,romansh_eq,route,9a1868e,-197.0,-3284.4,-93.5,0,0,2809.3,21216,global-route parasitics; M5 straps 1.08 um short of the north tiles; 0 markers after 7 passes at 10 threads
 top_second_route,romansh_eq,eco,9a1868e,-120.9,-1700.8,1.9,0,0,2888.7,22289,OpenRCX; 1030 hold buffers and 41 for slew; tile gate enables stay 121 ps short
 top_second_route,romansh_eq,final,9a1868e,-120.9,-1700.8,1.9,0,0,2888.7,22289,sign-off: setup -120.9 ps SS, hold -0.9 ps FF, port skew 112.1 ps, VSS drop 4.94%
+top_third_route,romansh_eq,synth,5505284,,,,,,1807.7,14221,tile gate enables registered beside each gate (12 kept flops)
+top_third_route,romansh_eq,place,5505284,-34.9,-37.6,7.1,,,2305.5,15788,ideal clocks; M5 straps under the north tiles stop 0.81 um short
+top_third_route,romansh_eq,cts,5505284,-27.1,-204.4,-1.2,,,2655.8,18721,own trunk to 32 taps; groups balanced to the tiles' registers at 566.7 to 587.5 ps SS (tiles 576.5) on the placement estimate
+top_third_route,romansh_eq,route,5505284,-57.0,,-39.2,,,,,global-route parasitics after 229 balance buffers and repair (before: -240.7 and -76.2); channel taps had been 40 to 80 ps late

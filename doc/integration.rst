@@ -13,8 +13,8 @@ The notes below give what the chip needs to place, connect, feed and time the ei
 function, the ports and the registers are in the Romansh-EQ specification and interface
 documents. Every figure comes from the current layouts: the top of run ``top_second_route`` (flow
 at commit 9a1868e) on the tile of run B of record "Tile hold budgets" (flow at commit 08b6478).
-Figures that we measured for this hand-off were made by the make targets named with them, on the
-working tree of commit 5cce871.
+Figures that we measured for this hand-off were made by the make targets named with them, with
+the hand-off scripts of commit 0dff07a.
 
 The block is not signed off. The top's sign-off run of ``top_second_route`` fails on setup at the
 tile gates' enables (-120.9 ps at SS), port skew, clock slew, slew on 50 pins and the VSS drop

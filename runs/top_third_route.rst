@@ -1,0 +1,54 @@
+Top, third route
+================
+
+The top was taken again from synthesis to GDS on the tile of run B (record "Tile hold budgets"),
+with the RTL, flow and constraints of commit 5505284, at 8 threads up to the tree and 10 threads
+from global routing on. It answers the four classes that the sign-off of record "Top, second
+route" left open.
+
+Changes
+-------
+
+- Tile gate enables. The sign-off path ran from ``u_map_compose.map_valid``, clocked at 696 ps,
+  across the die to gates clocked at 221 ps, and missed by 120.9 ps. Each gate now registers
+  the enable a cycle ahead in a flop beside it and ORs in the compute reset (specification,
+  section "Clocking"). Synthesis keeps the twelve flops apart. The bench, the four-state reset
+  simulation and the tile gate release check pass on the new RTL, and the release check now
+  also compares every gate's enable with the planned expression in every cycle (0 of 5,904 gate
+  cycles differ; leaving ``adc_valid`` out makes 120 differ).
+- Clock distribution (specification, section "Clock distribution"). A trunk of 74 ``BUFx12``
+  from the pin to 32 taps, the tile gates on the taps, registers behind pads, 24 copies of
+  gated groups' gates by tap, and a balance of every group to the tiles' registers after the
+  tree, after global routing and on the ECO's extraction.
+- Electrical repair with a margin of 15% after the tree and 25% in the ECO.
+- M5 straps under the north tiles stop 0.81 um short of the tiles, past the top rail of the
+  channel's top row.
+
+Placement and clock tree
+------------------------
+
+Placement ended at -34.9 ps at SS with ideal clocks, with 15,788 cells. The tree stage read::
+
+    clock trunk: 103 trunk buffers, 32 taps, 12 tile gates, 29 register pads of 1 buffers, 24 gate copies
+    balance at slow: tiles' registers at 576.5 ps, register groups at 566.7 to 587.5 ps, top mean 567.9 ps
+    balance at fast: tiles' registers at 350.0 ps, register groups at 340.0 to 356.5 ps, top mean 342.3 ps
+    5_cts: wns_ps -27.1 tns_ps -204.4 hold_ps -1.2 cells 18721
+
+Global route
+------------
+
+On global-route parasitics the balance did not hold. A scratch session on the tree stage's
+database read the taps along the row channel 40 to 80 ps later than the others (the channel
+carries most of the top's horizontal wiring), and the decision gates' copies in the north strip
+about 90 ps earlier. The tile gates' clock pins spread from 379.7 to 456.1 ps at SS, with 26 to
+45 ps of slew. The route stage therefore balances again on global-route parasitics, before
+repair, delaying every group and every tile (ahead of its gate) to the latest of them::
+
+    before balance at slow: register groups 363.2 to 666.0 ps, tiles' registers 587.9 to 664.4 ps
+    before balance at fast: register groups 216.2 to 416.8 ps, tiles' registers 356.3 to 416.6 ps
+    clock balance: 63 groups to 666.0 ps at SS, 229 buffers
+
+The first attempt stopped with SIGFPE inside ``insert_buffer``, whose legalization needs the
+detailed placer to have run in the session; the hook now runs ``detailed_placement`` first.
+Global routing had no overflow. Setup read -240.7 ps and hold -76.2 ps before repair, and
+-57.0 ps and -39.2 ps after it (second route: -197.0 ps and -93.5 ps).

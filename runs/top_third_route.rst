@@ -52,3 +52,21 @@ The first attempt stopped with SIGFPE inside ``insert_buffer``, whose legalizati
 detailed placer to have run in the session; the hook now runs ``detailed_placement`` first.
 Global routing had no overflow. Setup read -240.7 ps and hold -76.2 ps before repair, and
 -57.0 ps and -39.2 ps after it (second route: -197.0 ps and -93.5 ps).
+
+Detailed route
+--------------
+
+Detailed routing took 86 minutes at 10 threads (peak 20.0 GB) and ended clean::
+
+    markers after each pass: 11836 (first pass) ... 70 ... 5 ... 0
+
+Timing ECO
+----------
+
+On the routed extraction the ECO read -53.1 ps of setup and -46.0 ps of hold at SS (-32.8 ps
+at FF), with the register groups at 568.8 to 643.3 ps and the tiles' registers at 581.5 to
+631.5 ps at SS. Its balance added 89 clock buffers, repair then added 215 buffers for slew
+and capacitance at the 25% margin, resized 75 cells for setup (+5.2 ps on its estimate) and
+inserted 54 hold buffers (1,030 in the second route). 976 nets were routed again::
+
+    markers after each pass: 9489 1217 1010 ...

@@ -19,7 +19,8 @@ the hand-off scripts of commit 0dff07a.
 The block is not signed off. The top's sign-off run of ``top_second_route`` fails on setup at the
 tile gates' enables (-120.9 ps at SS), port skew, clock slew, slew on 50 pins and the VSS drop
 under the north tiles (4.94%), as listed in ``signoff/pending``. The views below are those of that
-layout and will be built again from the next one.
+layout. The third route (record "Top, third route") passes port skew, clock slew, hold and
+the IR drop but misses setup by 781.4 ps at SS, and its views have not been built.
 
 
 Hand-off files

@@ -32,3 +32,5 @@ top_third_route,romansh_eq,synth,5505284,,,,,,1807.7,14221,tile gate enables reg
 top_third_route,romansh_eq,place,5505284,-34.9,-37.6,7.1,,,2305.5,15788,ideal clocks; M5 straps under the north tiles stop 0.81 um short
 top_third_route,romansh_eq,cts,5505284,-27.1,-204.4,-1.2,,,2655.8,18721,own trunk to 32 taps; groups balanced to the tiles' registers at 566.7 to 587.5 ps SS (tiles 576.5) on the placement estimate
 top_third_route,romansh_eq,route,5505284,-57.0,,-39.2,,,,,global-route parasitics after 229 balance buffers and repair (before: -240.7 and -76.2); channel taps had been 40 to 80 ps late
+top_third_route,romansh_eq,eco,157e361,-780.6,-27291.9,4.6,0,0,2801.8,19671,OpenRCX; balance 89 buffers; repair on wire-load estimates added 215 weak repeaters; 54 hold buffers; 0 markers after 7 passes
+top_third_route,romansh_eq,final,157e361,-781.4,-27407.7,4.3,0,0,2801.8,19671,sign-off: port skew 17.8 ps, clock slew 40.8 ps, IR 1.37%, hold +2.9 ps pass; setup -781.4 ps and 244 slew pins open

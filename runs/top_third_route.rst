@@ -69,4 +69,74 @@ at FF), with the register groups at 568.8 to 643.3 ps and the tiles' registers a
 and capacitance at the 25% margin, resized 75 cells for setup (+5.2 ps on its estimate) and
 inserted 54 hold buffers (1,030 in the second route). 976 nets were routed again::
 
-    markers after each pass: 9489 1217 1010 ...
+    markers after each pass: 9489 1217 1010 11 4 4 0
+
+The ECO's detailed route took 77 minutes at 10 threads, since its first passes visit the
+whole die.
+
+What the ECO broke
+------------------
+
+On the patched extraction setup read -780.6 ps at SS, against -53.1 ps before the ECO. The
+worst paths run from the tiles' gradient and state ports through repeaters that the ECO's
+electrical repair added::
+
+     3   40.9  214.1  400.5 1228.6 v wire11466/Y (BUFx2_ASAP7_75t_L)
+     1   46.9  306.9   79.3 1957.8 ^ wire11354/Y (BUFx2_ASAP7_75t_L)
+                 155.5  244.1 2201.9 v _24578_/Y (NOR2x1_ASAP7_75t_SL)
+                            -780.6   slack (VIOLATED)
+
+Every net that ``insert_buffer`` splits loses its extracted parasitics, so the repair timed
+the clock balance's and its own new nets on wire-load models (EST-0027), and at a margin of
+25% it strung 215 small buffers along long nets that the router then laid much longer.
+Slew misses went from 129 pins after detailed routing (worst 666.1 ps) to 244 (worst
+1,271.8 ps at ``u_tile_9/state_valid``). Setup repair and hold repair ran on the same
+estimates. The fix is to repair slew and capacitance on global-route parasitics before
+detailed routing, with a margin that covers the router's detours, and to leave the ECO only
+the clock balance and hold, timed with ``estimate_parasitics -global_routing`` after its
+incremental global route. That run did not fit in this session.
+
+Sign-off
+--------
+
+``signoff run signoff/romansh_eq.toml --only`` with every group but the function, power,
+drc, lvs, equiv and record checks (working tree of commit 157e361, not recorded) gave
+SIGNOFF FAIL. The ``goals`` check erred only because the bench did not run; its die-area
+goal passes at 82,288 um2 (at most 82,290).
+
+======================  ======================  ======================
+Figure                  Second route            Third route
+======================  ======================  ======================
+Setup WNS at SS         -120.9 ps (53)          -781.4 ps (192)
+Hold WNS at FF          -0.9 ps                 +2.9 ps
+Port skew at SS         112.1 ps                17.8 ps
+Clock slew at TT        108.7 ps                40.8 ps
+Clock latency at SS     534.7 ps                642.1 ps
+IR drop, worst rail     4.94% (VSS)             1.37%
+Slew misses at SS       50 pins                 244 pins
+Hold buffers (ECO)      1,030                   54
+======================  ======================  ======================
+
+The ``clocks`` and ``ir`` checks pass, and their pending rows are removed. The tile gates'
+enables no longer appear among the setup misses. Routing passes with 0 markers, and grid,
+placement, structure, exceptions, constrained and sdc pass. Not run on this layout: drc, lvs,
+equiv, the bench, coverage, mutants, gatesim and power, and of the own checks the power
+states.
+
+Own checks on the final netlists
+--------------------------------
+
+The scan shift simulation passes on all nine top chains (3,687 or 3,688 flops on ``clk``, 84 on
+``cfg_clk``), 94.81% of the block's 29,585 flops are behind clock gates, and 3.40% of its
+285,663 cells are SLVT. Flat timing (``make flat-timing``) fails on setup, as sign-off does::
+
+    paths               setup       hold
+    u_tile_2              9.4       15.8
+    top                -432.7       12.9
+    top_to_tile        -196.6       11.3
+    tile_to_top        -761.7       37.7
+    RESULT FAIL setup -761.7 ps at 224 endpoints        (func SS)
+    RESULT FAIL setup -473.1 ps at 49 endpoints         (func TT)
+
+Inside the tiles flat timing reads +9.4 ps of setup and +15.8 ps of hold at SS. The power-state
+check was not run on this layout.

@@ -66,7 +66,10 @@ mean of the twelve tiles):
 | idle | `idle` | 3.68 | 1.44 | 0.635 | 5.75 | 8.0 | 13.75 | 0.048 |
 | partial load | `partial` | 87.58 | 50.11 | 0.525 | 138.21 | 8.0 | 146.21 | 10.120 |
 
-These come from the second route's layout and were not rebuilt on the third.
+These come from the second route's layout and were not rebuilt on the third. They differ from
+the sign-off command's own power figures for the same layouts (140.4 mW for the block and
+8.93 mW for a tile at full load in the table above), which read the workload's activity in
+their own way. The difference has not been explained yet.
 
 Every open item is listed with its figure in `signoff/pending`. Figures that pass through the
 SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.

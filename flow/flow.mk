@@ -1,6 +1,5 @@
 # Physical-design flow: make LEVEL-STAGE, for example eq_tile-place
 
-THREADS ?= 4
 BUILD_ROOT ?= build
 # each level's config.mk adds itself to FLOW_LEVELS
 FLOW_LEVELS :=
@@ -17,6 +16,10 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# Thread count of a stage: LEVEL_threads_STAGE, else LEVEL_threads, else THREADS. Detailed routing
+# repeats exactly only at a fixed count, so a level's config.mk pins the counts of its build of record.
+stage_threads = $(or $($(1)_threads_$(2)),$($(1)_threads),$(THREADS))
+
 flow_common := flow/scripts/defaults.tcl
 openroad_common := $(flow_common) flow/scripts/setup.tcl flow/scripts/report.tcl
 
@@ -30,7 +33,7 @@ $$($(1)_build)/.stamp/1_synth: FORCE
 
 $$($(1)_build)/1_synth.v: $$($(1)_build)/.stamp/1_synth
 	@echo "$(1): synthesis"
-	@env $$($(1)_env) FLOW_RTL="$$($(1)_rtl)" FLOW_BLACKBOX_RTL="$$($(1)_blackbox_rtl)" YOSYS_MAX_THREADS=$(THREADS) \
+	@env $$($(1)_env) FLOW_RTL="$$($(1)_rtl)" FLOW_BLACKBOX_RTL="$$($(1)_blackbox_rtl)" YOSYS_MAX_THREADS=$$(call stage_threads,$(1),synth) \
 	  yosys -q -l $$($(1)_build)/1_synth.log -c flow/scripts/synth.tcl > /dev/null \
 	  || (tail -20 $$($(1)_build)/1_synth.log; exit 1)
 
@@ -50,7 +53,7 @@ $$($(1)_build)/.stamp/$(2)_$(3): $(4) $$($(1)_macro_views) FORCE
 
 $$($(1)_build)/$(2)_$(3).odb: $$($(1)_build)/.stamp/$(2)_$(3)
 	@echo "$(1): $(3)"
-	@env $$($(1)_env) FLOW_CHECKPOINT=$(4) openroad -threads $(THREADS) -no_splash -exit flow/scripts/$(3).tcl \
+	@env $$($(1)_env) FLOW_CHECKPOINT=$(4) openroad -threads $$(call stage_threads,$(1),$(3)) -no_splash -exit flow/scripts/$(3).tcl \
 	  > $$($(1)_build)/$(2)_$(3).log 2>&1 \
 	  || (tail -20 $$($(1)_build)/$(2)_$(3).log; exit 1)
 
@@ -90,7 +93,7 @@ $$($(1)_build)/.stamp/7_views: $$($(1)_build)/6_final.odb FORCE
 $$($(1)_build)/$(1)_slow.lib: $$($(1)_build)/.stamp/7_views
 	@echo "$(1): views"
 	@for corner in slow fast typical; do \
-	  env $$($(1)_env) FLOW_CORNER=$$$$corner openroad -threads $(THREADS) -no_splash -exit flow/scripts/views.tcl \
+	  env $$($(1)_env) FLOW_CORNER=$$$$corner openroad -threads $$(call stage_threads,$(1),views) -no_splash -exit flow/scripts/views.tcl \
 	    > $$($(1)_build)/7_views_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_build)/7_views_$$$$corner.log; exit 1; }; \
 	done

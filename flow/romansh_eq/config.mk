@@ -23,3 +23,8 @@ $(BUILD_ROOT)/romansh_eq/bumps.toml: $(BUILD_ROOT)/romansh_eq/3_pdn.odb flow/rom
 romansh_eq_eco = yes
 romansh_eq_fix = yes
 romansh_eq_skew = yes
+
+# thread counts of the stages, as in the build of record
+romansh_eq_threads = 12
+romansh_eq_threads_fix = 7
+romansh_eq_threads_skew = 10

@@ -80,15 +80,20 @@ set pad_buffers 1
 set balance_rounds 8
 set balance_tolerance 10.0
 set balance_step 25.0
+# Spread leaves are cut into groups at most this wide and tall (um), each on its own copy of the
+# leaf's buffer.
+set leaf_span 30.0
 # Slew and capacitance are repaired after the tree with this margin (%), since global routing reads
 # longer wires than the placement estimate.
 set cts_electrical_margin 15
 
 # routing
-# The first run reached 36 spacing markers on M4 to M6 by the ninth pass and stayed there. The router
-# stops after twelve passes, and what is left goes to the pending list.
+# Cap the router at 12 passes: the top's markers stopped falling after nine in the first route.
 set max_routing_layer M7
 set route_passes 12
+# The clock is balanced on global-route parasitics before repair. A clock buffer with its short
+# net adds about 25 ps at SS, the step (ps) of that balance.
+set route_balance_step 25.0
 
 # Slew and capacitance are repaired on global-route parasitics before detailed routing with this
 # margin (%). The routed extraction of run top_third_route read 129 pins over the slew limit that
@@ -103,3 +108,9 @@ set route_setup_margin 15
 # Repair on the routed top's own extraction, with a little margin for sign-off's.
 set eco_setup_margin 5
 set eco_hold_margin 5
+# Slew and capacitance are repaired first, with this margin (%), since a net that repair changes is
+# timed on its Steiner estimate until the next extraction.
+set eco_electrical_margin 10
+# The clock balance on the routed extraction adds a buffer for each eco_balance_step (ps) that a
+# group is early: a clock buffer with its short net adds about 24 ps at SS there.
+set eco_balance_step 24.0

@@ -63,7 +63,6 @@ proc leaf_groups {sinks span} {
   return $groups
 }
 
-set leaf_span 30.0
 set span [expr {round($leaf_span * [$block getDbUnitsPerMicron])}]
 set leaf_copies 0
 foreach net [$block getNets] {

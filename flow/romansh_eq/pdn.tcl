@@ -34,14 +34,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, through their M6 strap pins
-# The north row's sample pins face the row channel, where the M5 straps ended 0.13 um under the
-# tiles' edge, right below some of the pins; the router then left spacing markers on M4 and M5 at
-# 16 of those pins (run top_first_route). Stopped a row's halo (1.08 um) short of the tiles, the
-# straps ended on the top rail of the channel's top row, which they then missed, and VSS dropped
-# 4.94% there (run top_second_route). They now stop one row height less short, 0.81 um under the
-# tiles, past that rail. The M6 straps that run along that edge stay. The south row had no markers
-# and keeps the grid as it was.
-set row_height_um 0.27
+# North tiles: the M5 straps stop one row height less than the halo short of the tiles (0.81 um),
+# past the top rail of the channel's top row, so that rail keeps its straps and the router keeps
+# clear of the sample pins on the tiles' edge. The M6 straps along that edge stay. The south row
+# keeps the grid as it is.
+set block [ord::get_db_block]
+set row_height_um [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
 define_pdn_grid -macro -name tiles_north -cells eq_tile -orient MY \
   -halo [list 0 [expr {$tap_halo - $row_height_um}] 0 0] -voltage_domains CORE
 add_pdn_connect -grid tiles_north -layers {M6 M7} -cut_pitch 0.08

@@ -1,12 +1,11 @@
 # clock balance on global-route parasitics
-# A clock buffer with its short net adds about 25 ps at SS.
 source flow/romansh_eq/route_balance.tcl
 # insert_buffer legalizes each buffer with the detailed placer, which must have run in this
 # session first (it stops on SIGFPE otherwise).
 detailed_placement
 balance_report "before balance" slow
 balance_report "before balance" fast
-if {[balance_clock 25.0]} {
+if {[balance_clock $route_balance_step]} {
   detailed_placement
 }
 

@@ -63,8 +63,7 @@ foreach corner $corners {
 }
 
 # repair
-# Slew and capacitance first, with a small margin for the estimated nets.
-set eco_electrical_margin 10
+# Slew and capacitance first, with a margin for the estimated nets (eco_electrical_margin).
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 source_hook eco_clock
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $place_repair_passes

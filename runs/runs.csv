@@ -24,8 +24,8 @@ top_first_route,romansh_eq,cts,08b6478,1.4,0.0,-3.7,,,2387.3,17981,own tile gate
 top_first_route,romansh_eq,route,08b6478,-111.8,,-53.1,0,36,,,global-route parasitics after repair; detailed route stopped after 10 passes with 36 markers; no database
 top_first_route,romansh_eq,route,18e5815,-111.8,-1422.6,-53.1,0,33,2572.2,19924,route limited to 12 passes at 10 threads; global-route parasitics; 33 markers at the north tiles' south edge
 top_first_route,romansh_eq,final,18e5815,-76.2,-713.2,-45.4,0,33,2572.2,19924,OpenRCX; coefficient broadcasts unbuffered to the tiles (1.6 ns slew)
-top_clock_tree,romansh_eq,cts,,-310.8,,,,,,,stock tree in a scratch build on tile views of e230c95; setup as read after the tree; hold repair ran out of buffers (RSZ-0060)
-top_clock_tree,romansh_eq,cts,,1.3,,-9.5,,,,,own tile gate tree in a scratch build; setup at SS and hold at FF after repair; scripts committed at 08b6478
+top_clock_tree,romansh_eq,cts,e230c95,-310.8,,,,,,,stock tree in a scratch build on tile views of e230c95; setup as read after the tree; hold repair ran out of buffers (RSZ-0060)
+top_clock_tree,romansh_eq,cts,08b6478,1.3,,-9.5,,,,,own tile gate tree in a scratch build on tile views of e230c95; setup at SS and hold at FF after repair; scripts committed at 08b6478
 top_second_route,romansh_eq,place,9a1868e,-30.7,-173.3,10.3,,,2311.0,15929,transition limit on every pin; coefficient broadcasts buffered
 top_second_route,romansh_eq,cts,9a1868e,1.9,0.0,-2.7,,,2547.6,18407,13 copies of spread clock leaves; tiles' registers -27.2 to -11.4 ps from the top's mean of 524.3 ps
 top_second_route,romansh_eq,route,9a1868e,-197.0,-3284.4,-93.5,0,0,2809.3,21216,global-route parasitics; M5 straps 1.08 um short of the north tiles; 0 markers after 7 passes at 10 threads
@@ -37,10 +37,11 @@ top_third_route,romansh_eq,cts,5505284,-27.1,-204.4,-1.2,,,2655.8,18721,own trun
 top_third_route,romansh_eq,route,5505284,-57.0,,-39.2,0,0,,,global-route parasitics after 229 balance buffers and repair (before: -240.7 and -76.2); channel taps had been 40 to 80 ps late; detailed route clean; TNS and cells not read
 top_third_route,romansh_eq,eco,157e361,-780.6,-27291.9,4.6,0,0,2801.8,19671,OpenRCX; balance 89 buffers; repair on wire-load estimates added 215 weak repeaters; 54 hold buffers; 0 markers after 7 passes
 top_third_route,romansh_eq,final,157e361,-781.4,-27407.7,4.3,0,0,2801.8,19671,sign-off: port skew 17.8 ps, clock slew 40.8 ps, IR 1.37%, hold +2.9 ps pass; setup -781.4 ps and 244 slew pins open
-top_fourth_route,eq_tile,final,2b617bb,5.0,0.0,2.5,0,0,3064.5,22166,whole tile rebuilt on a new machine at 8 threads; same figures as run B; sign-off PASS
+top_fourth_route,eq_tile,final,2b617bb,5.4,0.0,2.5,0,0,3064.5,22166,whole tile rebuilt on a new machine at 8 threads; same figures as run B; sign-off setup +5.0 ps; sign-off PASS
 top_fourth_route,romansh_eq,place,1ad6f46,-34.9,-37.6,7.1,,,2305.5,15788,12 threads; same figures as the third route at 8
 top_fourth_route,romansh_eq,cts,1ad6f46,-27.1,-204.4,-1.2,,,2655.8,18721,same tree and figures as the third route
 top_fourth_route,romansh_eq,route,1ad6f46,-43.5,-813.3,-15.4,0,0,2907.9,20100,global-route parasitics; 264 balance buffers; slew repair at 30% margin (701 buffers) and setup at 15 ps; 0 markers after 7 passes in 42 min
+top_fourth_route,romansh_eq,eco,73dd15e,,,,,,,,stopped at RSZ-0074 in electrical repair (global-route estimate without guides); no database
 top_fourth_route,romansh_eq,eco,a037d5a,-39.8,-96.3,1.3,0,0,2935.9,20327,OpenRCX; routed -106.6 ps and 8 slew pins; changed nets on Steiner estimates over the extraction; 62 balance and 155 hold buffers; 513 nets rerouted; 32 min
 top_fourth_route,romansh_eq,fix,81db8b1,-19.9,-44.3,5.0,0,0,2940.9,20348,final extraction after the stage; 18 halfway slew repeaters and sizing for setup; no slew or capacitance miss left
 top_fourth_route,romansh_eq,skew,daa2dab,6.1,0.0,5.1,0,0,2941.9,20353,final extraction; 4 clock buffers ahead of the last three setup misses; sign-off PASS at e9cbab0 (setup +6.1 ps SS, hold +3.5 ps FF)

@@ -33,6 +33,7 @@ only to -11.9 ps, so it was taken out again. Buffering cannot close these paths.
 
 The cause is on the clock side. These are port registers whose clock arrives after the mean at
 FF, against an input minimum of 0, and the ``group_gate`` branches arrive about 20 ps late at FF.
-The next attempt balances those branches in the clock tree stage before any ECO. The ECO script
-of this attempt read sign-off's parasitics from a scratch folder and has no retry for DRT-1231,
-so it was not kept in the flow. No database, GDS or sign-off figures came out of this run.
+The next attempt (record "Tile hold budgets") moved most of the hold budget outside the tile
+instead. The ECO script of this attempt read sign-off's parasitics from a scratch folder and has
+no retry for DRT-1231, so it was not kept in the flow. No database, GDS or sign-off figures came
+out of this run.

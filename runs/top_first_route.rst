@@ -66,9 +66,10 @@ between the tile's pins and obstruction on M4 and the top's VDD on M5 just below
     srcs: net:sample\[206\] net:VDD
     bbox = (116.1120, 86.2720) - (116.1360, 86.3410) on Layer M5
 
-The north row is mirrored and sits 33 nm off the site grid (README, known weaknesses), and the
-top's M5 supply runs close under its pins. Moving that supply off the row edge, or making the
-tile outline a multiple of the row and track pitches, is the fix to try. It was not tried.
+The north row is mirrored and sits 33 nm off the site grid (integration notes, section "Outline
+and placement"), and the top's M5 supply runs close under its pins. Moving that supply off the
+row edge, or making the tile outline a multiple of the row and track pitches, is the fix to try.
+It was not tried.
 
 Final
 -----
@@ -123,7 +124,7 @@ crossings were then listed and pass in a run of their own (``--only crossings``)
 because the stream had placed the six mirrored tiles 70.3 um off; with absolute LEF paths in
 the stream it passes in a run of its own (``--only lvs``). The run's drc read the misplaced GDS.
 
-The project's own checks on the final netlists: the scan shift simulation passes on all nine
+The project's checks on the final netlists: the scan shift simulation passes on all nine
 chains (3,686 or 3,687 flops on ``clk``, 84 on ``cfg_clk``), gating share 94.85% and SLVT share
 3.12% pass, and the power-state check fails, because 2,299 drivers had no parasitics in its
 timer, a cause that was not traced. Its figures were idle 3.2% and partial load 76.1% of full

@@ -1,10 +1,11 @@
 Top, fourth route
 =================
 
-The whole block was built again from an empty build folder on a new machine: the tile from RTL
-to its views at 8 threads (commit 2b617bb; the tile's inputs are unchanged since commit 5505284, run B), the top from
-synthesis to GDS at 12 threads with the flow of commit 73dd15e. It is the second attempt at the
-electrical class that the ECO of record "Top, third route" broke.
+The whole block was built again from an empty build folder on a new machine. The tile went from
+RTL to its views at 8 threads (commit 2b617bb, with the tile's RTL and constraints of run B of
+record "Tile hold budgets"), and the top from synthesis to GDS at 12 threads with the flow of
+commit 73dd15e. It is the second attempt at the electrical class that the ECO of record "Top,
+third route" broke.
 
 Changes
 -------
@@ -19,18 +20,20 @@ Changes
   runs first, with a margin of 10%, then the clock balance, setup and hold.
 - The ECO's margin setting ``eco_electrical_margin`` of 25% on wire-load estimates is gone.
 
-A scratch session on the tile's final database showed how the ECO's parasitics behave: after
+A scratch session on the tile's final database showed how the ECO's parasitics behave. After
 ``estimate_parasitics -global_routing`` and ``read_spef``, worst setup read the extraction's
-+5.4 ps; a buffer then inserted with ``insert_buffer`` gave both nets global-route parasitics
-(0.22 fF and 2.73 fF of wire, against 2.25 fF extracted for the old net) and no EST-0027; a
++5.4 ps. A buffer then inserted with ``insert_buffer`` gave both nets global-route parasitics
+(0.22 fF and 2.73 fF of wire, against 2.25 fF extracted for the old net) and no EST-0027. A
 second estimate of every net read +0.2 ps.
 
 Tile
 ----
 
-The tile came out as in run B: 22,166 cells, 3,064.5 um2 of cells, routed clean. A whole
-sign-off run of ``signoff/eq_tile.toml`` on it gave SIGNOFF PASS (28 passed): setup +5.0 ps at
-SS, hold +2.5 ps at FF, power 8.93 mW.
+The tile came out as in run B, with 22,166 cells and 3,064.5 um2 of cells, routed clean. Its
+final stage read setup +5.4 ps at SS and hold +2.5 ps at FF. Sign-off of
+``signoff/eq_tile.toml`` on it gave SIGNOFF PASS with setup +5.0 ps at SS, hold +2.5 ps at FF and
+8.93 mW (``make signoff`` at 6e03aa4, with the record check comparing ``runs/signoff.csv``, 28
+passed).
 
 Placement and clock tree
 ------------------------
@@ -153,7 +156,7 @@ The skew stage (``flow/scripts/skew.tcl``, commit daa2dab) extracts the fixed da
 ``BUFx12`` clock buffers, one at a time, ahead of each register whose input misses setup by the
 margin, while its launched paths keep the setup margin and its input the hold margin. On the
 same database in a scratch session it placed 2, 1 and 1 buffers (+21.9, +6.0 and +10.2 ps at the
-three inputs), and hold repair added one buffer; setup then read +5.8 ps and hold +5.0 ps.
+three inputs), and hold repair added one buffer. Setup then read +5.8 ps and hold +5.0 ps.
 
 The stage ran at 12 threads in 18 minutes (02:26 to 02:44, extraction and a detailed route of
 the whole die for 9 changed nets included). On its own extraction it read::
@@ -171,38 +174,44 @@ Sign-off
 --------
 
 ``make signoff THREADS=10 SIGNOFF_OPTIONS=--record`` at commit e9cbab0 (pending list empty)
-found every stage current. Both sign-off runs and the first own checks took 21 minutes::
+found every stage current. Both sign-off runs and the first project checks took 21 minutes::
 
     SIGNOFF PASS eq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS romansh_eq: 30 passed; not applicable: frozen, antenna, faults, record
 
-Its own checks then stopped at ``check-targets``, whose top part read two settings that the
+The project's checks then stopped at ``check-targets``, whose top part read two settings that the
 top's configuration had since renamed (``build`` and ``sram_halo``). The check was mended
 (commit 6e03aa4, which also holds the recorded figures) and ``make signoff THREADS=10`` was
 run again at that commit, this time comparing ``runs/signoff.csv``.
 
-==========================  ==============  ==============  ==============
-Figure (sign-off)           Second route    Third route     Fourth route
-==========================  ==============  ==============  ==============
-Setup WNS at SS             -120.9 ps       -781.4 ps       +6.1 ps
-Hold WNS at FF              -0.9 ps         +2.9 ps         +3.5 ps
-Slew misses at SS           50 pins         244 pins        0
-Port skew at SS             112.1 ps        17.8 ps         30.7 ps
-Clock slew at TT            108.7 ps        40.8 ps         41.0 ps
-Clock latency at SS         534.7 ps        642.1 ps        653.5 ps
-IR drop, worst rail         4.94%           1.37%           1.38%
-Power at TT (estimate)      140.4 mW        not run         144.7 mW
-Top cells                   22,289          19,671          20,353
-==========================  ==============  ==============  ==============
+==============================  ============  ============  ==============  ==============
+Figure (sign-off)               Second route  Third route   Fourth route,   Fourth route,
+                                                            e9cbab0         37d30eb
+==============================  ============  ============  ==============  ==============
+Setup WNS at SS                 -120.9 ps     -781.4 ps     +6.1 ps         +6.1 ps
+                                                                            (TT +108.1 ps)
+Hold WNS at FF                  -0.9 ps       +2.9 ps       +3.5 ps         +3.6 ps
+Slew misses at SS               50 pins       244 pins      0               0
+Port skew at SS                 112.1 ps      17.8 ps       30.7 ps         30.6 ps
+Clock slew at TT                108.7 ps      40.8 ps       41.0 ps         41.0 ps
+Clock latency at SS             534.7 ps      642.1 ps      653.5 ps        653.6 ps
+IR drop, worst rail (estimate)  4.94%         1.37%         1.38%           1.38% (VSS),
+                                                                            1.29% (VDD)
+Power at TT (estimate)          140.4 mW      not run       144.7 mW        144.7 mW
+Top cells                       22,289        19,671        20,353          20,428
+==============================  ============  ============  ==============  ==============
 
-Figures that pass through the SRAMs rest on their typical-only model and are estimates.
+The 37d30eb column is the build of record, from its sign-off report of the top
+(``build/signoff/romansh_eq/report.json``). The repository's results table and the integration
+notes quote it. Figures that pass through the SRAMs rest on their typical-only model and are
+estimates. The IR drop is one of them, because it counts 2 mW for each SRAM.
 
 The second ``make signoff THREADS=10`` (commit 6e03aa4) gave SIGNOFF PASS at both levels again,
 now with the record check comparing ``runs/signoff.csv`` (tile 28 passed, top 31 passed), and took
-51 minutes with the own checks up to flat timing, where it stopped.
+51 minutes with the project's checks up to flat timing, where it stopped.
 
-Own checks
-----------
+Project checks
+--------------
 
 ==========================  ==========================================================
 Check (commit 6e03aa4)      Result
@@ -225,14 +234,14 @@ and hold everywhere but at FF, where one path misses::
 
 Inside the tiles flat timing reads +2.5 ps of hold at FF, the same as the tile alone. On the
 views the same tile input (``u_tile_2/smp_data[21]``) has +11.9 ps, so flat timing reads 12.7 ps
-less there. We have not found why the tile's FF view is that much optimistic at its sample
-inputs. Of the top's tile inputs, 67 have less than 20 ps of hold on the views.
+less there. We have not found why the tile's FF view is so optimistic at its sample inputs. In
+this flat timing run, 67 of the top's tile inputs have less than 20 ps of hold on the views.
 
 ``make power-results`` (hand-off scripts, same netlists) stopped in its power-state check on
 three trunk buffers whose nets have no load and no wire (``clock_spine_000_1``,
 ``clock_spine_110_1``, ``clock_spine_111_1``), which the check let through only for pins on no
-net. The check now lets both through; its timer runs had finished and give the table in the
-README.
+net. The check now lets both through. Its timer runs on these netlists had finished before it
+stopped.
 
 Skew stage again, with hold at the tiles' inputs
 ------------------------------------------------
@@ -240,11 +249,15 @@ Skew stage again, with hold at the tiles' inputs
 Every tile input with less than 20 ps of hold on the views now gets hold buffers ahead of its
 pin in the skew stage, as long as its setup keeps the margin (commit d09a8bd). The margin covers
 the 12.7 ps that flat timing read below the views at ``u_tile_2/smp_data[21]`` with some room.
-A scratch session on the final database found 78 such inputs and needed one buffer each. The
-stage was run again from the fix stage's database at 10 threads in 35 minutes::
+A scratch session on the final database of the same layout found 78 such inputs and needed one
+buffer each. The stage was run again from the fix stage's database at 10 threads in 35 minutes::
 
     skew: 74 tile inputs under 20.0 ps of hold, 75 hold buffers
     6_skew: ... drc 0 changed_nets 154 clock_buffers 4 tile_hold_buffers 75
+
+The three counts come from three databases. Flat timing at 6e03aa4 found 67, the scratch session
+on the final database 78, and the stage itself 74, since it starts from the fix stage's database.
+The layout of record was built with the stage's 74.
 
 ``make signoff THREADS=12 SIGNOFF_OPTIONS=--record`` at commit 37d30eb then built the final
 stage and the GDS, and gave::
@@ -255,17 +268,27 @@ stage and the GDS, and gave::
 with setup +6.1 ps at SS and hold +3.6 ps at FF at the top (20,428 cells). Flat timing now
 passes at FF, with +10.2 ps from the top to the tiles and +2.5 ps inside the tiles.
 
-Own checks of the 37d30eb build
--------------------------------
+The bench's ``reset_compute`` run in this sign-off sweeps a compute reset across a register
+access, one offset at a time, at the minimum length of 8 cycles and again at 48 cycles::
 
-The same ``make signoff`` then ran the own checks on the final netlists, all passing:
+    rst_n sweep over offsets 0 to 106: 232 accesses done before the reset, 10 after it, 80 either
+
+At 48 cycles the length of the handshake tells the two outcomes apart, and the bench checks the
+register against that one outcome. All 80 trials that accept either outcome are therefore at the
+minimum length.
+
+Project checks of the 37d30eb build
+-----------------------------------
+
+The same ``make signoff`` then ran the project's checks on the final netlists, all passing:
 reset-xcheck, tile-gate-release, check-targets, gating-share (28,050 of 29,585 flops, 94.81%),
 vt-share (9,950 of 286,420 cells SLVT, 3.47%), scan-shift at both levels, flat-timing in both
 modes at SS, TT and FF (worst setup +0.2 ps at SS from the tiles to the top, worst hold +2.5 ps
 at FF inside the tiles, +10.2 ps from the top to the tiles) and power-states (idle 5.6% and
 partial load 76.6% of full load). Each check's bad input made it fail (checks-bad, and
-flat-timing-bad of checks-bad-final); the two power-state bad inputs were still running when
-this record was written. ``make power-results`` and ``make handoff-liberty`` on the same
+flat-timing-bad of checks-bad-final). The two power-state bad inputs (``power-states-bad-idle``,
+``power-states-bad-parasitics``) did not finish, so this run does not show that the mended check
+still fails on them. ``make power-results`` and ``make handoff-liberty`` on the same
 finals passed, the Liberty models within 2.1 ps of flat timing at SS and FF.
 
 CI (``.ci/run``, THREADS=6, empty HOME, fresh clone of commit f9ee0b7) passed 13 of 13 steps in

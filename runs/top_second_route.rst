@@ -125,8 +125,8 @@ The VSS drop sits in the top row of the row channel under the north tiles. The r
 1.08 um under the tiles, and so do the M5 straps now, so that row's rails lost their straps and
 are fed along M2 from far away. The straps must end above that row's rails, not under them.
 
-Own checks on the final netlists
---------------------------------
+Project checks on the final netlists
+------------------------------------
 
 Flat timing (``tests/checks/flat_timing.sh``, one sta session a mode and corner at 2 threads):
 

@@ -101,8 +101,8 @@ Sign-off
 --------
 
 ``signoff run signoff/romansh_eq.toml --only`` with every group but the function, power,
-drc, lvs, equiv and record checks (working tree of commit 157e361, not recorded) gave
-SIGNOFF FAIL. The ``goals`` check erred only because the bench did not run; its die-area
+drc, lvs, equiv and record checks (commit 157e361, run without ``--record``) gave
+SIGNOFF FAIL. The ``goals`` check failed only because the bench did not run; its die-area
 goal passes at 82,288 um2 (at most 82,290).
 
 ======================  ======================  ======================
@@ -121,11 +121,11 @@ Hold buffers (ECO)      1,030                   54
 The ``clocks`` and ``ir`` checks pass, and their pending rows are removed. The tile gates'
 enables no longer appear among the setup misses. Routing passes with 0 markers, and grid,
 placement, structure, exceptions, constrained and sdc pass. Not run on this layout: drc, lvs,
-equiv, the bench, coverage, mutants, gatesim and power, and of the own checks the power
+equiv, the bench, coverage, mutants, gatesim and power, and of the project's checks the power
 states.
 
-Own checks on the final netlists
---------------------------------
+Project checks on the final netlists
+------------------------------------
 
 The scan shift simulation passes on all nine top chains (3,687 or 3,688 flops on ``clk``, 84 on
 ``cfg_clk``), 94.81% of the block's 29,585 flops are behind clock gates, and 3.40% of its

@@ -96,17 +96,17 @@ the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two le
      - minor
      - Every forwarded link leaves straight from its link register and crosses the tile.
      - placed timing of the link paths, workload (latency figure). The routed tile meets
-       setup on every link path at sign-off (run B of the tile hold budgets, +5.0 ps at
-       worst), and the latency is 11 cycles.
+       setup on every link path at sign-off (record "Top, fourth route", +5.0 ps at worst),
+       and the latency is 11 cycles.
    * - DR-11
      - With 8 taps the 16-operand sum with its carry-propagate add takes 776 to 922 ps
        before OCV and does not fit one stage at LVT.
      - minor
      - Products are resolved at stage 5, the sum is reduced to carry-save form with the
-       rounding constant at stage 6 and resolved at stage 7. SLVT is planned for the
-       tree if placement needs it.
-     - placed SS timing of stages 5 to 7. The routed tile meets them at sign-off with
-       3.0% SLVT (run B of the tile hold budgets).
+       rounding constant at stage 6 and resolved at stage 7.
+     - placed SS timing of stages 5 to 7. The tile meets them at sign-off (+5.0 ps, record
+       "Top, fourth route"), with SLVT at 3.47% of the block's cells (``make vt-share`` at
+       37d30eb).
    * - DR-12
      - The first IR-drop split left the top short. By the sign-off command's notes
        (``signoff help closing``, section "asap7, at 20,000 cells and more") a block adds
@@ -115,23 +115,24 @@ the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two le
      - minor
      - 0.5% for the tile and 2.5% for the top, with each bump modelled as points over its
        pad.
-     - ir at both levels. The tile drops 0.45% at sign-off (run B) and the top 1.38% from
-       its bumps (run top_fourth_route).
+     - ir at both levels. At sign-off the tile drops 0.45% and the top 1.38% from its
+       bumps, an estimate with 2 mW for each SRAM (record "Top, fourth route").
    * - DR-13
      - A tile abstract with the strap layer as a solid M6 blockage forces about 400
        horizontal top nets through the row channel.
      - minor
      - The tile abstract shows the M6 straps as drawn.
-     - top global-route congestion. No overflow at global route of the top, with 17.2% of
-       M6 and 7.1% of M7 used (record "Top, first route").
+     - top global-route congestion. No overflow at global route of the top in any route,
+       16.94% of the resources used with M4 the fullest at 29.40% (record "Top, fourth
+       route").
    * - DR-14
      - With case analysis on ``scan_en`` in the flow, OpenSTA passes no clock through a
        gate whose test enable is 1, so shift hold on gated flops is never repaired.
      - minor
      - The flow's SDC leaves ``scan_en`` free, and only sign-off's modes set it.
      - shift-mode hold in sign-off. The tile meets hold in the ``shift`` mode at every
-       corner (run B). The top meets sign-off hold in both modes at every corner, +3.6 ps at
-       worst at FF (run top_fourth_route).
+       corner (record "Top, fourth route"). The top meets sign-off hold in both modes at
+       every corner, +3.6 ps at worst at FF (run top_fourth_route).
    * - R2-1
      - A reset of one domain during a started register access can hang the port or
        acknowledge the wrong access.

@@ -12,7 +12,8 @@ on M1 to M7 inside the macro, and M8 and M9 carry its power mesh, which the chip
 The notes below give what the chip needs to place, connect, feed and time the eight copies. The
 function, the ports and the registers are in the Romansh-EQ specification and interface
 documents. Every figure comes from the final layouts of run ``top_fourth_route``, the top and the
-tile of the same build (the tile's inputs are those of run B of record "Tile hold budgets").
+tile of the same build. The tile was built at commit 2b617bb and reproduced the figures of run B
+of record "Tile hold budgets".
 Figures that we measured for this hand-off were made by the make targets named with them, with
 the hand-off scripts of commit 37d30eb.
 
@@ -45,7 +46,7 @@ databases.
      - none
      - none
    * - Static IR drop, worst rail
-     - 1.38% (at most 2.5%)
+     - 1.38%, an estimate (at most 2.5%)
      - 0.45% (at most 0.5%)
    * - Power at TT, ``workload`` run
      - 144.7 mW (estimate)
@@ -58,7 +59,7 @@ databases.
      - clean
 
 DRC markers in the rules that the platform's stock cells break as well are not judged. The
-top's power counts each tile at its own sign-off figure, as explained under "Power results".
+top's power counts each tile at its sign-off figure, as explained under "Power results".
 
 
 Hand-off files
@@ -87,13 +88,13 @@ folder a level, with ``SHA256SUMS`` beside them. The source folders are the make
    * - ``LEVEL.v``
      - final netlist (the top instantiates ``eq_tile`` and ``fakeram7_256x32``)
    * - ``LEVEL.spef``
-     - parasitics of the level's own nets
+     - parasitics of the level's nets
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the functional and the scan shift mode
 
-Each Liberty model is written in an openroad session of its own from the level's flow
-constraints, with no driving cell on the clock ports and zero source latency, so the chip's own
-tree and drivers are not counted twice. The top's model is built on the tile's hand-off models.
+Each Liberty model is written in a separate openroad session from the level's flow
+constraints, with no driving cell on the clock ports and zero source latency, so the chip's tree
+and drivers are not counted twice. The top's model is built on the tile's hand-off models.
 The platform has one set of extraction rules, so each level has one SPEF, which is read at both
 corners, as the flow and sign-off read it. A flat analysis reads the top's SPEF for the top and the
 tile's SPEF once for every instance ``u_tile_0`` to ``u_tile_11`` (``read_spef -path``).
@@ -152,7 +153,7 @@ tracks, which start 12 nm from its origin, as the platform's tracks start 12 nm 
 Copies that share one bump lattice must also be placed a multiple of 50 um apart. A copy pitch of
 600 um along the lane row, for example, meets both.
 
-Keep the chip's rows 1.08 um away from every edge, as the top keeps its own rows away from the
+Keep the chip's rows 1.08 um away from every edge, as the top keeps its rows away from the
 tiles and SRAMs, so that the chip's taps and rails do not run up to the macro's boundary. The LEF
 blocks M1 to M7 over the whole outline, so the chip's router needs no further keep-out. M8 and
 M9 carry only the macro's supply straps, which the LEF gives as pins, and the chip may route
@@ -244,13 +245,13 @@ The bumps of each rail stand on a 50 um square lattice with 16 um pads, and the 
 offset by half a pitch in both directions. Each pad feeds the M9 straps of its rail where they
 cross the M8 straps of that rail under it (nine points a pad), and the drop analysis takes exactly
 these points (``flow/romansh_eq/bumps.toml``). The chip must place its bumps of each copy on these
-sites. Its own M8 and M9 mesh may also join the straps where they meet the outline.
+sites. The chip's M8 and M9 mesh may also join the straps where they meet the outline.
 
 Static IR drop is limited to 3% of the supply on each rail, measured from the bump sites. The
 drops of the two levels add, so 2.5% is given to the top and 0.5% to each tile. Drop in the
 chip's bumps and package is outside the 3%. In the sign-off of ``top_fourth_route`` at commit
-37d30eb the top drops 1.29% on VDD and 1.38% on VSS, each SRAM counted at 2 mW, and the tile
-drops 0.45%.
+37d30eb the top drops 1.29% on VDD and 1.38% on VSS, estimates with each SRAM counted at 2 mW,
+and the tile drops 0.45%.
 
 
 Clocks
@@ -262,7 +263,7 @@ edge. In scan shift both ports carry a 10 ns clock. The uncertainty that the blo
 with is 27 ps for setup and 8 ps for hold.
 
 Inside, ``clk`` drives the top's registers through a tree that delays them to meet the tiles'
-registers, which sit behind the twelve tile gates and each tile's own 208 ps of insertion. The
+registers, which sit behind the twelve tile gates and each tile's 208 ps of insertion. The
 timing models carry the insertion delay from each clock pin to the registers behind it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge, no derate).
 
@@ -290,7 +291,7 @@ The insertion delays are those of the hand-off models of ``top_fourth_route`` (`
 and the means are from flat timing of the same layouts (``make flat-timing``), which agrees with
 the sign-off at commit 37d30eb. Flat timing drives each clock pin with the same
 ``BUFx4f_ASAP7_75t_R`` as the data pins, where the models measure from the pin with no driver.
-It puts the top's own registers at 634.9 to 698.7 ps on ``clk`` and 188.2 to 206.3 ps on
+It puts the top's registers at 634.9 to 698.7 ps on ``clk`` and 188.2 to 206.3 ps on
 ``cfg_clk`` at SS, so the models' tables are not the spread of those registers. At FF the model's
 latest insertion at ``clk`` (291.3 ps) even lies below the mean of 403.5 ps, although the model's
 port arcs at FF agree with flat timing (see "Port timing"). We have not found the cause.
@@ -310,7 +311,7 @@ Resets
 ======
 
 ``rst_n`` (compute) and ``cfg_rst_n`` (configuration) enter on the west edge. Both are asynchronous
-and active low. Each goes straight to a two-flop synchronizer in its own domain, and its path is
+and active low. Each goes straight to a two-flop synchronizer in its clock domain, and its path is
 bounded to one compute cycle, so the chip's reset nets only need to be free of glitches. The
 compute reset reaches the tiles one register later.
 
@@ -324,7 +325,7 @@ compute reset reaches the tiles one register later.
    * - ``cfg_rst_n``
      - low for 4 ``cfg_clk`` cycles
    * - both together
-     - the same, each in its own clock
+     - the same, each in cycles of its clock
 
 The resets may be asserted and released in either order. Let e be the first ``clk`` edge that sees
 ``rst_n`` high. Words with ``adc_valid`` high up to edge e+1 are discarded, and from e+2 on they
@@ -339,8 +340,8 @@ section "Resets at the register port".
 Port timing
 ===========
 
-The budgets are the specification's and are those of the SDC files. Every port is modelled with a
-``BUFx4f_ASAP7_75t_R`` driver and a 5 fF load.
+The budgets are those of the Romansh-EQ interface, section "Top ports", and of the SDC files.
+Every port is modelled with a ``BUFx4f_ASAP7_75t_R`` driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -441,18 +442,14 @@ receiving register.
 An arc is one port bit and one edge. Setup and hold agree to the tenth of a picosecond. The
 clock-to-output tables are off by up to 2.1 ps, because the model evaluates its driver at the
 load alone where the flat analysis adds the wire. At a few decision pins the earliest arrival of
-the model is up to 0.7 ps later than flat timing, which is that much optimistic for hold.
+the model is up to 0.7 ps later than flat timing, which is optimistic for hold by that much.
 
-The first models gave every output its latest arrival only, as OpenSTA writes them, for min and
-max analysis alike. The earliest arrival at the decision pins is up to 34.1 ps sooner at SS
-(14.3 to 34.1 ps, with ``dec_valid`` the largest) and up to 12.7 ps sooner at the register port,
-because the minimum analysis takes the cells' smaller input capacitance and the faster edges that
-follow. Hold at the chip's receiving registers would then have passed with up to 34.1 ps it does
-not have. The view script therefore writes each model twice. The ``_early`` model holds the
-earliest arrivals, measured in the same session and taken off the latest model's delay tables. It
-must be read for min analysis (``read_liberty -min`` in OpenSTA).
+Each model is written twice. The ``_early`` model holds the earliest clock-to-output arrivals,
+measured in the same session and taken off the latest model's delay tables, and must be read for
+min analysis (``read_liberty -min`` in OpenSTA). A model with the latest arrivals alone would let
+hold at the chip's receiving registers pass with margin that it does not have.
 
-The models carry no derate and no uncertainty. Chip timing applies its own, but a derate on the
+The models carry no derate and no uncertainty. Chip timing applies its derates, but a derate on the
 model's arcs does not reach the clock tree and logic inside the block behind a setup or hold
 arc. The same ``make handoff-liberty`` run times the worst port of each group once more with the
 block's 5% derates.
@@ -481,7 +478,7 @@ block's 5% derates.
      - +18.4, -15.8
      - +10.3, -9.1
 
-The output figures are what a 5% derate on the model's own clock-to-output arcs gives as well
+The output figures are what a 5% derate on the model's clock-to-output arcs gives as well
 (5% of the latest 957.6 ps at SS is 47.9 ps), so the chip's derates cover them. The setup and
 hold times of the inputs are check arcs, which a delay derate does not change.
 
@@ -509,7 +506,7 @@ enable of every clock gate, so gated flops shift as well.
    * - 0, 2, 5
      - ``clk``
      - 3,687
-     - ``scan_in[m]``, tile chains 6m to 6m+5, the top's own flops, ``scan_out[m]``
+     - ``scan_in[m]``, tile chains 6m to 6m+5, the top's flops, ``scan_out[m]``
    * - 1, 3, 4, 6, 7
      - ``clk``
      - 3,688
@@ -584,16 +581,17 @@ from the standard cells.
      - 10.119
      - 10.035 to 10.329
 
-The top's own cells take 20.96 mW at full load, 9.81 mW idle and 20.80 mW at partial load. In the
-idle state the tile gates are closed, so a tile draws only its leakage. Idle is 5.6% of full load
-in standard-cell power (at most 15%), and partial load 76.6% (77.5% with the SRAMs, at most 80%).
-The totals with the SRAMs are estimates, because the 2 mW a macro is an assumption for a memory
-that has a typical view only. The power-state check passed, and its timer sessions annotated
-950,614 pins from the simulation in every state.
+The top's cells outside the tiles take 20.96 mW at full load, 9.81 mW idle and 20.80 mW at partial
+load. In the idle state the tile gates are closed, so a tile draws only its leakage. Idle is 5.6%
+of full load in standard-cell power (at most 15%), and partial load 76.6% (77.5% with the SRAMs, at
+most 80%). The totals with the SRAMs are estimates, because the 2 mW a macro is an assumption for a
+memory that has a typical view only. The power-state check passed, and its timer sessions annotated
+950,614 pins from the simulation in every state. Its two bad inputs did not finish in the 37d30eb
+run, so that run does not show that the check still fails on them (record "Top, fourth route").
 
 The sign-off command reports 144.7 mW for the same layout at commit 37d30eb, less than the
-full load above. Its power check counts each tile at the 8.93 mW of the tile's own sign-off run,
-with the tile's own workload, where the table above times the tiles under the block's
+full load above. Its power check counts each tile at the 8.93 mW of the tile's sign-off run,
+with the tile's workload, where the table above times the tiles under the block's
 ``workload`` run (13.734 mW a tile).
 
 
@@ -604,7 +602,7 @@ The SRAM has a typical view only (``fakeram7_256x32``), which is read at every c
 delays derated by 10% each way. Every figure that passes through the SRAM is therefore an
 estimate: its 2 mW a macro, the block totals that include it, and the drop analysis of the top,
 which counts the same 2 mW. None of the port figures above passes through an SRAM. The halo and
-the latency target are derived from the block's own rules and have not been checked in a chip
+the latency target are derived from the block's rules and have not been checked in a chip
 floorplan.
 
 Nothing is open in the sign-off of ``top_fourth_route`` (commit 37d30eb). The known weaknesses
@@ -616,8 +614,8 @@ than the budget's minimum of 0 ps outside the block allows.
 Flat timing (``make flat-timing``) also times the paths between the top and the tiles, which
 the sign-off times on the tiles' Liberty views. On the layouts before the last skew stage it read
 12.7 ps less hold at FF than the tile's FF view at the tile input ``u_tile_2/smp_data[21]``, where
-hold then failed by 0.8 ps (record "Top, fourth route", section "Own checks"). We have not found
-why the tile's FF view is that much optimistic at this input, and the difference remains a
+hold then failed by 0.8 ps (record "Top, fourth route", section "Project checks"). We have not
+found why the tile's FF view is so optimistic at this input, and the difference remains a
 weakness of the views. The skew stage now places hold buffers ahead of every tile input with less
 than 20 ps of hold on the views (75 buffers at 74 inputs). On the layouts signed off at commit
 37d30eb, flat timing at FF meets hold in both modes with +10.2 ps from the top into the tiles and

@@ -845,14 +845,13 @@ macros take about 17 um of width and 84 um of height. The rest of the spine, abo
 4,600 um2 beside the macros, holds the top's 14,000 cells (about 1,560 um2) with room
 for the pin access of the macros and the routing that meets in the spine.
 
-The routed design is smaller than that estimate. With ``FFE_TAPS`` at 10, the largest value
-that the function allows, the signed-off tile has 22,166 cells (run B of record "Tile hold
-budgets", flow at commit 08b6478) and the routed top 20,428 (record "Top, fourth route"),
-286,420 for the block. The outline fixed below from the scan-inserted netlist
-holds that tile at 62%.
-
-A tile has 406 signal pins with 10 taps, about 1.4 per um of its 281 um edge. The outline
-is fixed at RTL freeze from the first scan-inserted netlist.
+The routed design is smaller than that estimate. With ``FFE_TAPS`` at 10, the top of the
+accepted range of 6 to 10, the signed-off tile has 22,166 cells and the routed top 20,428,
+286,420 for the block. These are the tile and top of record "Top, fourth route" (tile built at
+2b617bb, both signed off at 37d30eb), whose tile reproduced the figures of run B of record "Tile
+hold budgets". At the floorplan the outline holds the scan-inserted netlist at 62%. The routed
+tile, with its tree and repair buffers, fills 66.1% of the core. A tile has 406 signal pins with
+10 taps, about 1.4 per um of its 281 um edge.
 
 The RTL was frozen at commit ef0bb70. It changed once after that, at commit 5505284, where
 the top registers the tile gates' enable beside each gate (section "Clocking"), since the
@@ -875,8 +874,8 @@ Static IR drop is limited to 3% per rail, and the drops of the two levels add, s
 give 0.5% to the tile and 2.5% to the top. The sign-off command's notes
 (``signoff help closing``, section "asap7, at 20,000 cells and more") give about 0.2% for
 a block of its own and about 2.7% for a top at 1.6 W/mm2 when each bump is one source
-point, so each bump is modelled as points spread over its pad. The tile drops 0.45% at
-sign-off (run B) and the top 1.38% (record "Top, fourth route"). Each SRAM counts 2 mW.
+point, so each bump is modelled as points spread over its pad. At sign-off the tile drops 0.45%
+and the top 1.38%, an estimate with 2 mW for each SRAM (record "Top, fourth route").
 
 
 Budgets
@@ -894,8 +893,8 @@ Budgets
        for logic and wire.
    * - cells
      - 22,166 a tile and 20,428 at the top as routed, 286,420 for the block
-       (section "Sizes"). The plan's estimate of 26,000 a tile and 14,000 at the top,
-       about 326,000 in all, sized the floorplan. ``FFE_TAPS`` was set after the first
+       (section "Sizes"). The requirements' estimate of 26,000 a tile and 14,000 at the
+       top, about 326,000 in all, sized the floorplan. ``FFE_TAPS`` was set after the first
        synthesis.
    * - Vt mix
      - LVT base, SLVT at most 25% of cells, RVT where slack allows
@@ -909,10 +908,10 @@ Budgets
      - total power with all three groups at 4-bit at most 80% of full load, with 2 mW
        counted for each SRAM
 
-The heaviest stage is the carry-save sum at stage 6, estimated at about 600 ps at LVT
-with 8 taps, and SLVT is planned in its tree if placement needs it. A single stage that
-also resolved the sum would take 776 to 922 ps before OCV at that length, which is why
-the sum is split over stages 5 to 7.
+The heaviest stage is the carry-save sum at stage 6. With 8 taps it was estimated at about
+600 ps at LVT, and at 10 taps the routed tile meets it with the block at 3.47% SLVT (record
+"Top, fourth route"). A single stage that also resolved the sum would take 776 to 922 ps
+before OCV with 8 taps, which is why the sum is split over stages 5 to 7.
 The link hops cross one tile and one channel, about 80 um, in one cycle from register
 to register.
 

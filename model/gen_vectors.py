@@ -84,7 +84,7 @@ class Channel:
         return list(samples), list(targets)
 
 
-# register helpers
+# register fields
 
 def control(adapt=0, auto=0, manual=0, flags=0):
     return adapt | (auto << 1) | (manual << 2) | (flags << 4)

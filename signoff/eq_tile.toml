@@ -28,8 +28,8 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 [power]
 workload = "test=workload"
 
-# Port budgets of the tile, derived in the specification (Port budgets of the tile). In func
-# the scan ports carry no data and are left to the shift mode, as at the top.
+# Port budgets of the tile, derived in the specification, section "Port budgets of the tile".
+# In func the scan ports carry no data and are left to the shift mode, as at the top.
 [[timing.port]]
 name = "link_out*"
 modes = ["func"]

@@ -39,7 +39,7 @@ workload = "test=workload"
 committed = "flow/romansh_eq/bumps.toml"
 built = "build/romansh_eq/bumps.toml"
 
-# clock and reset crossings (specification, Register port)
+# clock and reset crossings (specification, section "Clocking"; interface, section "Register port")
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request", "u_cfg_port.acknowledge"]

@@ -4,18 +4,20 @@ Romansh-EQ is the receive feed-forward and decision-feedback equalizer of one
 106.25 Gb/s PAM4 lane, hardened on ASAP7 at 903.3 ps (1.107 GHz, SS, 0.63 V, 100 C).
 Every cycle it takes 48 signed 7-bit ADC samples and returns 48 two-bit decisions.
 Twelve identical tiles (`eq_tile`, a hardened partition) each run a 10-tap FFE and the
-speculative half of a one-tap DFE on four lanes. The top (`romansh_eq`) resolves the DFE
-across the word, adapts the coefficients by sign-sign LMS, keeps four error histograms in
-SRAM and steps three tap groups between 8-bit and 4-bit coefficients to save power.
+speculative half of a one-tap DFE on four of the word's 48 samples. The top (`romansh_eq`)
+resolves the DFE across the word, adapts the coefficients by sign-sign LMS, keeps four error
+histograms in SRAM and steps three tap groups between 8-bit and 4-bit coefficients to save
+power.
 
 ![romansh_eq routed: twelve tiles around the spine with its four SRAMs](doc/pictures/romansh_eq_6_final.png)
 
 Both levels are **signed off** by the sign-off command. One `make signoff THREADS=12
 SIGNOFF_OPTIONS=--record` at commit 37d30eb, on the layouts of run `top_fourth_route` (record
 "Top, fourth route"), gave SIGNOFF PASS for `signoff/eq_tile.toml` and for
-`signoff/romansh_eq.toml`, die-area goals included, with nothing on the pending list. Its own
-checks are listed below the table. Release 1.0 is not cut, since no clean clone has rebuilt
-this layout and `signoff run --release` has not been run on it.
+`signoff/romansh_eq.toml`, die-area goals included, with nothing on the pending list. The
+project's checks on the final netlists passed as well (rows marked with a make target).
+Release 1.0 is not cut, since no clean clone has rebuilt this layout and
+`signoff run --release` has not been run on it.
 
 ## Targets and results
 
@@ -32,26 +34,26 @@ rest on the typical-only `fakeram7_256x32` model and are estimates.
 | Tile hold, every corner and mode | >= 0 | +2.5 ps (FF) | tile sign-off |
 | Top setup, SS | WNS >= 0 | +6.1 ps (TT +107.2 ps) | top sign-off |
 | Top hold, every corner and mode | >= 0 | +3.6 ps (FF) | top sign-off |
-| Flat timing across the hierarchy | met | met in both modes at SS, TT and FF: worst setup +0.2 ps at SS (tiles to top), worst hold +2.5 ps at FF (inside the tiles, as alone), top to tiles +10.2 ps at FF | `make flat-timing` |
+| Flat timing across the hierarchy | met | met in both modes at SS, TT and FF: worst setup +0.2 ps at SS (tiles to top), worst hold +2.5 ps at FF (inside the tiles, the same as the tile alone), top to tiles +10.2 ps at FF | `make flat-timing` |
 | Tile utilization at start | 62% | 62.1% of a 70.311 um square | `tile_taps10_place` (commit 4fe4197) |
 | Outlines | 4,944.0 and 82,290.0 um2 at most | 4,943.6 and 82,287.9 um2 | sign-off goals |
-| Cells | about 26,000 a tile and 326,000 in all (plan estimates) | 22,166 a tile, 20,428 at the top, 286,420 in all | sign-off |
+| Cells | about 26,000 a tile and 326,000 in all (estimates of the requirements) | 22,166 a tile, 20,428 at the top, 286,420 in all | sign-off |
 | Flops behind clock gates | at least 90% | 94.81% of the block's 29,585 flops, counting the tiles' root gates | `make gating-share` |
 | SLVT share | at most 25% of cells | 3.47% of the block's 286,420 cells | `make vt-share` |
-| IR drop | 0.5% tile, 2.5% top | 0.45% tile, 1.38% top | sign-off |
+| IR drop | 0.5% tile, 2.5% top | 0.45% tile, 1.38% top (estimate, 2 mW for each SRAM) | sign-off |
 | Top port skew, clock slew | 45.2 ps, 60 ps at TT | 30.6 ps, 41.0 ps (latency 653.6 ps at SS) | top sign-off |
 | Slew and capacitance | 320 ps, Liberty | no pin over at either level | sign-off |
 | DRC, LVS | clean | 0 markers beyond the stock rules' (drc on 170 of the top's 850 windows and 36 of the tile's 64), LVS clean | sign-off |
 | Scan chains | every chain shifts end to end | tile 4 chains of 573, top 8 chains of 3,687 or 3,688 flops on `clk` (through the tiles' chains) and one of 84 on `cfg_clk`, all passing | `make scan-shift` |
 | Idle power | at most 15% of full load | 5.6% of standard-cell power | `make power-states` |
-| Partial-load power | at most 80% of full load | 76.6% of standard-cell power, 77.5% with 2 mW a SRAM | `make power-states` |
+| Partial-load power | at most 80% of full load | 76.6% of standard-cell power, 77.5% with 2 mW for each SRAM (estimate) | `make power-states` |
 | Power, workload | | tile 8.93 mW, block 144.7 mW at TT (estimate) | sign-off |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100% at both levels, branches 100% (tile) and 98.8% (top); mutants 96.7% at both, control mutants 80% (tile) and 85% (top) | sign-off |
 
-Power of the three states at TT, on the final netlists of the 37d30eb build with routed
-parasitics at both levels and activity from gate-level simulation of the bench runs
-(`make power-results`, which passed, its power-state check with 950,614 pins annotated). Each SRAM
-counts 2 mW, so the block totals are estimates. The tile column is the mean of the twelve tiles.
+Power of the three states at TT comes from `make power-results` on the final netlists of the
+37d30eb build, with routed parasitics at both levels and activity from gate-level simulation of
+the bench runs. Its power-state check passed with 950,614 pins annotated. Each SRAM counts 2 mW,
+so the block totals are estimates. The tile column is the mean of the twelve tiles.
 
 | State | Bench run | Internal mW | Switching mW | Leakage mW | Cells mW | SRAMs mW | Block mW | Tile mW |
 |---|---|---|---|---|---|---|---|---|
@@ -59,11 +61,9 @@ counts 2 mW, so the block totals are estimates. The tile column is the mean of t
 | idle | `idle` | 7.86 | 1.89 | 0.642 | 10.39 | 8.0 | 18.39 | 0.048 |
 | partial load | `partial` | 91.47 | 50.23 | 0.529 | 142.22 | 8.0 | 150.22 | 10.119 |
 
-The power-state check first stopped on three trunk buffers whose nets have no load and no wire (`clock_spine_000_1`,
-`clock_spine_110_1`, `clock_spine_111_1`), and now lets them through like the tree's dummy
-loads (commit 79aae9b). The sign-off command reports 144.7 mW for the block at full load
-because it counts every tile at the 8.93 mW of the tile's own sign-off workload, as its note
-says, where the table above simulates the tiles under the block's workload.
+The sign-off command reports 144.7 mW for the block at full load because it counts every tile
+at the 8.93 mW of the tile's sign-off workload, as its note says, where the table above
+simulates the tiles under the block's workload.
 
 ## Known weaknesses
 
@@ -72,14 +72,17 @@ says, where the table above simulates the tiles under the block's workload.
 - At the top, the mutant that loads `reset_hold` with bit 0 at 0 survives sign-off, so the tile
   gates stay open one cycle after the compute reset instead of two. The second edge loads only
   registers that are already at their reset value or load again before use, so no port shows it
-  and the sign-off bench, which stays outside the design, cannot. The own check
+  and the sign-off bench, which stays outside the design, cannot. The project's check
   `make tile-gate-release` counts every tile's clock edges after each release and fails on this
   mutant (`make tile-gate-release-bad`).
 - The mutant that lets the histograms' `pick_lane` register load on every word survives. It
   changes only power, since words without a histogram slot never use the pick.
 - With the minimum 8-cycle compute reset, the bench cannot tell from the ports whether an access
-  right at the reset edge finished before the reset or was reissued after it. It accepts either
-  in 80 of 322 trials. The longer sweep checks the exact rule.
+  right at the reset edge finished before the reset or was reissued after it. The bench's
+  `reset_compute` run accepts either outcome in 80 of its 322 trials, all at the minimum length
+  (record "Top, fourth route"). The same run repeats the sweep with a 48-cycle reset, where the
+  handshake's length tells the two outcomes apart and the bench checks the register against
+  the one that happened.
 - The tile outline (70.311 um) is not a multiple of the M5 pitch and the row height, so the
   mirrored north row sits 33 nm off the site grid to keep its pins on track.
 - Hold margins are thin: +2.5 ps at FF inside the tile and +3.6 ps at the top (sign-off at
@@ -95,30 +98,32 @@ says, where the table above simulates the tiles under the block's workload.
   detailed route of the whole die. Setup repair on estimated nets lost up to 26 ps against the
   next extraction in both the ECO and the fix stage, so the last three registers were closed
   with useful skew (4 clock buffers), and the skew stage adds hold buffers at the tile inputs
-  for flat timing. The fix and skew stages repeat the ECO's reroute steps
-  instead of sharing them in a procedure.
+  for flat timing.
 - The sign-off mutants leave two survivors on the tile gates at the top, the compute reset term
   of every gate and one gate's enable register held at 1. Both keep the tiles clocked and change
   only power. `make tile-gate-release` fails on the first (`gate_open_always.sed` in
   `make tile-gate-release-bad`), and on the second too when every gate's enable register is
-  held at 1 (run by hand, 2,268 of 5,904 gate cycles differ).
+  held at 1, which is not one of its bad inputs.
 - The func mode's false path to `scan_out` matches no path in the synthesized top, whose scan
   outputs are tied low until scan insertion stitches the chains. CI runs the early check
-  without the tile's views and does not judge matching there; with the views built, the early
-  check reports that false path unmatched. The whole sign-off run, on the stitched layout,
-  passes exceptions.
+  without the tile's views and does not judge matching there. With the tile's views built, the
+  early check reports that false path unmatched. CI therefore does not catch an unmatched
+  constraint at the top before routing. The whole sign-off run, on the stitched layout, passes
+  exceptions.
 - Placed and clock-tree netlists name some scan enable nets like the buffers that drive them,
   which is not legal Verilog. The final stage renames them, and the scan shift check renames
   them in its own copy.
 - Scan shift simulation of the top runs in Verilator, which has two states. Unknowns are looked
   for by running from two random start states and comparing them.
-- The power-state check lets through driver pins on no net, which are the outputs of the clock
-  tree's dummy loads. Any other driver without parasitics fails it.
+- The power-state check lets through driver pins on no net (the outputs of the clock tree's
+  dummy loads) and drivers of nets without loads (the three trunk buffers below). Any other
+  driver without parasitics fails it.
 - Three trunk buffers of the top's clock tree (`clock_spine_000_1`, `clock_spine_110_1`,
   `clock_spine_111_1`) drive nets with no load, left where the trunk builder found no register
   behind their taps. They draw clock power for nothing.
 - The tile outline is derived in every run from `core_utilization 62`, which gives the frozen
-  70.311 um square. The die-area goal and `make check-targets` would both catch a change.
+  70.311 um square for the frozen netlist. The die-area goal catches a larger outline only, and
+  nothing catches a smaller one.
 
 ## Layout of the repository
 
@@ -127,8 +132,8 @@ says, where the table above simulates the tiles under the block's workload.
 | `rtl/` | SystemVerilog, one module per file, package `eq_pkg` |
 | `tb/` | self-checking testbench and the SRAM's behavioural model |
 | `model/` | cycle-exact reference model and the vector generator |
-| `tests/cases/` | vectors and the bad inputs of the own checks |
-| `tests/checks/` | own checks: four-state reset simulation, tile gate release, floorplan and scan targets, gating and Vt shares, scan shift simulation, flat timing, power states |
+| `tests/cases/` | vectors and the bad inputs of the project's checks |
+| `tests/checks/` | project checks: four-state reset simulation, tile gate release, floorplan and scan targets, gating and Vt shares, scan shift simulation, flat timing, power states |
 | `constraints/` | SDC per level: the flow's, and `func` and `shift` for sign-off |
 | `flow/` | Yosys and OpenROAD stage scripts and each level's settings |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
@@ -148,16 +153,16 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement and its early check, top synthesis and its early check, the tile's floorplan and scan targets, the scan shift simulation of the placed tile, the own checks' bad inputs that need only the placed tile, the four-state reset simulation and the tile gate release check |
+| `bash .ci/run` | the test command: model checks, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement and its early check, top synthesis and its early check, the tile's floorplan and scan targets, the scan shift simulation of the placed tile, the bad inputs of the project's checks that need only the placed tile, the four-state reset simulation and the tile gate release check |
 | `make bench bench-run` | build the bench and run its eleven runs on the RTL |
 | `make model-check` | model self-checks and byte-identical regeneration of the vectors |
 | `make eq_tile-place` | tile from RTL to the placed database in `build/eq_tile/` |
-| `make signoff` | both levels to GDS and the `signoff` command at each level, then the own checks and their bad inputs on the final netlists |
+| `make signoff` | both levels to GDS and the `signoff` command at each level, then the project's checks and their bad inputs on the final netlists |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at SS and FF (with `_early` models for min analysis), netlist, SPEF and the SDC of each mode; `HANDOFF_TILE_SOURCE` and `HANDOFF_TOP_SOURCE` pick the finals |
 | `make handoff-pins` | pin edges, supply pins and blockages of the top's LEF against the interface document; `make handoff-pins-bad` shows it failing with `dec_valid` moved south |
 | `make handoff-liberty` | the top's Liberty against flat timing of the same netlists at SS and FF, port by port |
 | `make power-results` | power of full load, idle and partial load on the final netlists, split into internal, switching and leakage |
-| `make checks` | the own checks; `make checks-bad` and `make checks-bad-final` show each failing on its bad input; `CHECK_TILE_NETLIST` picks the tile netlist (default the placed one) |
+| `make checks` | the project's checks; `make checks-bad` and `make checks-bad-final` show each failing on its bad input; `CHECK_TILE_NETLIST` picks the tile netlist (default the placed one) |
 
 `build/` is where every stage writes. A stage reruns when the contents of its inputs
 change. The thread count is pinned with `THREADS` (default 4 for make, 8 in CI). The top runs three

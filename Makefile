@@ -18,7 +18,7 @@ all: bench-run
 # layout pictures for the documents (committed, made by flow/scripts/picture.py from a
 # database that the flow has already written; they never start a flow stage)
 TILE_LEF ?= build/eq_tile/eq_tile.lef
-PICTURES := eq_tile/4_place eq_tile/6_final romansh_eq/4_place romansh_eq/6_final
+PICTURES := romansh_eq/6_final
 
 .PHONY: pictures
 pictures:

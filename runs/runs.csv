@@ -46,3 +46,8 @@ top_fourth_route,romansh_eq,eco,a037d5a,-39.8,-96.3,1.3,0,0,2935.9,20327,OpenRCX
 top_fourth_route,romansh_eq,fix,81db8b1,-19.9,-44.3,5.0,0,0,2940.9,20348,final extraction after the stage; 18 halfway slew repeaters and sizing for setup; no slew or capacitance miss left
 top_fourth_route,romansh_eq,skew,daa2dab,6.1,0.0,5.1,0,0,2941.9,20353,final extraction; 4 clock buffers ahead of the last three setup misses; sign-off PASS at e9cbab0 (setup +6.1 ps SS, hold +3.5 ps FF)
 top_fourth_route,romansh_eq,skew,d09a8bd,6.1,0.0,5.1,0,0,2947.4,20428,again from the fix stage: 75 hold buffers at tile inputs under 20 ps of hold on the views; sign-off PASS at 37d30eb (setup +6.1 ps SS, hold +3.6 ps FF); flat top-to-tile hold +10.2 ps at FF
+release_1_0,eq_tile,final,a7a832f,5.4,0.0,2.5,0,0,3064.5,22166,clean clone at 8 threads; files equal to the build of record; sign-off --release PASS (setup +5.0 ps)
+release_1_0,romansh_eq,route,a7a832f,-43.5,-813.3,-15.4,0,0,2907.9,20100,12 threads in 59.9 min; same DEF as the build of record
+release_1_0,romansh_eq,eco,a7a832f,-39.8,-96.3,1.3,0,0,2935.9,20327,12 threads in 31.6 min; same summary as the build of record
+release_1_0,romansh_eq,fix,a7a832f,-19.9,-44.3,5.0,0,0,2940.9,20348,7 threads in 45.1 min; same summary as the build of record
+release_1_0,romansh_eq,skew,a7a832f,6.1,0.0,5.1,0,0,2947.4,20428,10 threads in 34.4 min; final netlist and DEF equal to the build of record; sign-off --release PASS (setup +6.1 ps SS and hold +3.6 ps FF)

@@ -19,7 +19,11 @@ the hand-off scripts of commit 37d30eb.
 
 Both levels are signed off. ``make signoff`` at commit 37d30eb gave SIGNOFF PASS for ``eq_tile``
 and for ``romansh_eq`` on these layouts, and the views below were built from the same final
-databases.
+databases. Release 1.0 rebuilt both levels from a clean clone of commit a7a832f and came out
+with the same final netlists, DEF and Liberty and LEF views, file for file. It gave SIGNOFF PASS
+under the release bars at both levels, and ``make handoff``, ``make handoff-pins``,
+``make handoff-liberty`` and ``make power-results`` on that build repeated the figures below
+(record "Release 1.0").
 
 .. list-table:: Sign-off of ``top_fourth_route`` at commit 37d30eb
    :header-rows: 1

@@ -11,20 +11,21 @@ power.
 
 ![romansh_eq routed: twelve tiles around the spine with its four SRAMs](doc/pictures/romansh_eq_6_final.png)
 
-Both levels are **signed off** by the sign-off command. One `make signoff THREADS=12
-SIGNOFF_OPTIONS=--record` at commit 37d30eb, on the layouts of run `top_fourth_route` (record
-"Top, fourth route"), gave SIGNOFF PASS for `signoff/eq_tile.toml` and for
-`signoff/romansh_eq.toml`, die-area goals included, with nothing on the pending list. The
-project's checks on the final netlists passed as well (rows marked with a make target).
-Release 1.0 is not cut, since no clean clone has rebuilt this layout and
-`signoff run --release` has not been run on it.
+This is **release 1.0**, and both levels are **signed off**. Its build is commit a7a832f:
+`make signoff THREADS=12 SIGNOFF_OPTIONS=--release` on a clean clone of that commit rebuilt
+both levels from RTL to GDS in 4 h 40 min and gave SIGNOFF PASS under the release bars for
+`signoff/eq_tile.toml` and `signoff/romansh_eq.toml`, die-area goals included, with nothing on
+the pending list. Every project check and every bad input of those checks passed in the same
+run (record "Release 1.0"). The commits after a7a832f change documents, run records, the
+Makefile's list of pictures and comments only, so no stage of the build depends on them. The
+build repeats the earlier build of record (run `top_fourth_route`, signed off at commit 37d30eb)
+file for file, so figures from that run are the release's as well. Nothing is open.
 
 ## Targets and results
 
-Every figure is from the `make signoff` run at commit 37d30eb (sign-off figures also in
-`runs/signoff.csv`) on the flow outputs of run `top_fourth_route`, unless the Run column says
-otherwise. Figures that pass through the SRAMs
-rest on the typical-only `fakeram7_256x32` model and are estimates.
+Every figure is from the release run at commit a7a832f (record "Release 1.0", sign-off figures
+also in `runs/signoff.csv`), unless the Run column says otherwise. Figures that pass through
+the SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -32,7 +33,7 @@ rest on the typical-only `fakeram7_256x32` model and are estimates.
 | Latency, sample input to decision register | at most 13 cycles | 11 | sign-off bench |
 | Tile setup, SS, 5% OCV, 27 ps | WNS >= 0 | +5.0 ps | tile sign-off |
 | Tile hold, every corner and mode | >= 0 | +2.5 ps (FF) | tile sign-off |
-| Top setup, SS | WNS >= 0 | +6.1 ps (TT +107.2 ps) | top sign-off |
+| Top setup, SS | WNS >= 0 | +6.1 ps (TT +108.1 ps) | top sign-off |
 | Top hold, every corner and mode | >= 0 | +3.6 ps (FF) | top sign-off |
 | Flat timing across the hierarchy | met | met in both modes at SS, TT and FF: worst setup +0.2 ps at SS (tiles to top), worst hold +2.5 ps at FF (inside the tiles, the same as the tile alone), top to tiles +10.2 ps at FF | `make flat-timing` |
 | Tile utilization at start | 62% | 62.1% of a 70.311 um square | `tile_taps10_place` (commit 4fe4197) |
@@ -51,7 +52,7 @@ rest on the typical-only `fakeram7_256x32` model and are estimates.
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100% at both levels, branches 100% (tile) and 98.8% (top); mutants 96.7% at both, control mutants 80% (tile) and 85% (top) | sign-off |
 
 Power of the three states at TT comes from `make power-results` on the final netlists of the
-37d30eb build, with routed parasitics at both levels and activity from gate-level simulation of
+release build, with routed parasitics at both levels and activity from gate-level simulation of
 the bench runs. Its power-state check passed with 950,614 pins annotated. Each SRAM counts 2 mW,
 so the block totals are estimates. The tile column is the mean of the twelve tiles.
 
@@ -85,12 +86,12 @@ simulates the tiles under the block's workload.
   the one that happened.
 - The tile outline (70.311 um) is not a multiple of the M5 pitch and the row height, so the
   mirrored north row sits 33 nm off the site grid to keep its pins on track.
-- Hold margins are thin: +2.5 ps at FF inside the tile and +3.6 ps at the top (sign-off at
-  37d30eb). Flat timing read one tile input (`u_tile_2/smp_data[21]`) 12.7 ps tighter in hold
+- Hold margins are thin: +2.5 ps at FF inside the tile and +3.6 ps at the top (release
+  run). Flat timing read one tile input (`u_tile_2/smp_data[21]`) 12.7 ps tighter in hold
   at FF than the tile's view, which we have not explained. The skew stage therefore gives every
   tile input 20 ps of hold on the views (75 hold buffers), and flat timing then reads +10.2 ps
   from the top to the tiles at FF.
-- The top's clock latency is 653.6 ps at SS (sign-off at 37d30eb), because every register group
+- The top's clock latency is 653.6 ps at SS (release run), because every register group
   and tile is delayed to the latest of them, and the taps along the row channel, where most of
   the top's wiring runs, come out 40 to 80 ps late on routed parasitics against the tree stage's
   estimate (record "Top, third route").
@@ -124,6 +125,14 @@ simulates the tiles under the block's workload.
 - The tile outline is derived in every run from `core_utilization 62`, which gives the frozen
   70.311 um square for the frozen netlist. The die-area goal catches a larger outline only, and
   nothing catches a smaller one.
+
+- The flow was frozen for the release build, and these findings of the pre-release read-through
+  were left in it. The ECO, fix and skew stages each carry their own copy of the extraction and
+  reroute steps, and the skew stage's copy lacks the retry after the router's DRT-1231 stop that
+  the other two have. The fix and skew stages keep some settings in their scripts (the slew
+  limit, the repeater cell, the 30 um sharing distance and the 20 ps tile-input hold margin),
+  and the stage summary line clips a positive WNS to zero. The tile's hold repair margin of
+  6 ps rests on a figure that our flat timing has never shown.
 
 ## Layout of the repository
 
@@ -165,6 +174,9 @@ signed off.
 | `make checks` | the project's checks; `make checks-bad` and `make checks-bad-final` show each failing on its bad input; `CHECK_TILE_NETLIST` picks the tile netlist (default the placed one) |
 
 `build/` is where every stage writes. A stage reruns when the contents of its inputs
-change. The thread count is pinned with `THREADS` (default 4 for make, 8 in CI). The top runs three
+change. The flow stages run at the thread counts that each level's `config.mk` pins (tile 8,
+top 12, fix stage 7, skew stage 10), because detailed routing repeats exactly only at a fixed
+count. `THREADS` sets the threads of sign-off, the bench, the checks and the hand-off targets
+(default 4, 8 in CI). The top runs three
 stages after detailed routing, `romansh_eq-eco`, `romansh_eq-fix` and `romansh_eq-skew`, ahead
 of `romansh_eq-final`.

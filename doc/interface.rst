@@ -308,7 +308,7 @@ Register map
      -
      - [7:0]
      - version
-     - 8'h01
+     - 8'h02
    * - 0x001
      - ``CONTROL``
      - RW
@@ -326,6 +326,12 @@ Register map
      -
      - [2]
      - ``manual``, flags set by software
+     - 0
+   * -
+     -
+     -
+     - [3]
+     - ``hist_hold``, histogram updates write nothing
      - 0
    * -
      -
@@ -373,7 +379,7 @@ Register map
      -
      -
      - [8]
-     - hold active (hold timer not 0)
+     - controller hold active (hold timer not 0)
      - 0
    * - 0x006
      - ``SWINGS``
@@ -427,13 +433,13 @@ Register map
      - ``SWING``
      - RW
      - [3:0]
-     - swings at one level that start the hold
+     - swings at one level that start the controller hold
      - 3
    * - 0x00D
      - ``HOLD``
      - RW
      - [23:0]
-     - hold time in ``clk`` cycles
+     - controller hold time in ``clk`` cycles
      - 65536
    * - 0x010 + k
      - ``TAP`` k
@@ -454,7 +460,7 @@ Register map
      - count of bin ``bin`` (0 to 255) of histogram d (0 to 3)
      - not reset
 
-With 10 taps ``ID`` reads 32'h5245_0A01, ``TAP`` 0 to 9 are at 0x010 to 0x019, and
+With 10 taps ``ID`` reads 32'h5245_0A02, ``TAP`` 0 to 9 are at 0x010 to 0x019, and
 addresses 0x01A to 0x01E are unmapped.
 
 ``TAP`` and ``DFE`` read the 20-bit integrator sign-extended to 32 bits, and a write
@@ -469,6 +475,14 @@ histogram engine at the edge of the read.
 that decided d with e8 = b - 128. A write sets the count, so writing 0 clears a bin.
 The SRAMs are not reset, so a bin must be written before its count means anything.
 Every ``HIST`` access goes through the slot rule of the histogram engine.
+
+``CONTROL.hist_hold`` came with release 1.1, which reads version 8'h02. Release 1.0 reads
+8'h01, and there bit 3 of ``CONTROL`` reads 0 and a write to it has no effect. While
+``hist_hold`` is 1 the histograms keep their counts, as described in the specification,
+section "Histogram hold", which also gives the procedure for a snapshot. Updates go on
+being started and counted, so ``UPDATES`` and the controller do not see the hold. In the
+rows below, an update that counts toward a bin is one that writes its count. A held update
+never does, and its count is lost, not deferred.
 
 
 When requests meet
@@ -519,6 +533,18 @@ and a testbench must accept either outcome.
        counts and the hold timer are cleared. Words loaded from the edge before it on run
        at 8 bits. Updates of words still in flight at another level do not count. Whether an
        update at the edge of the write is counted after the clear is free.
+   * - Write to ``CONTROL`` at edge E that sets ``hist_hold``, with updates in flight
+     - The hold was 0 before E. The update started at E, or at an earlier edge since the
+       last clear, writes its count at its own write edge (start + 2), even after E.
+       Every update that starts after E writes nothing. No update writes part of a count.
+   * - Write to ``CONTROL`` at edge E that clears ``hist_hold``, with updates in flight
+     - The hold was 1 before E. The update started at E, or at an earlier edge since the
+       last set, writes nothing, even if its write edge comes after E. Every update that
+       starts after E writes its count.
+   * - ``HIST`` read or write while ``hist_hold`` is 1
+     - Performed as without the hold, under the same slot rule. A read returns the count
+       after the writes of every update started at or before the edge that set the hold,
+       or the last count written to the bin over the port since.
    * - Write to ``CONTROL`` that sets ``manual`` to 1
      - F takes ``manual_flags`` at that edge, the controller freezes and nothing is
        cleared.
@@ -550,7 +576,8 @@ on which reset meets it and on how far the access has gone.
    * - ``rst_n`` asserted after the access completed
      - The acknowledge and the read data stand and the handshake completes normally,
        even during the reset. The reset then returns the registers to their reset values
-       like any other, while ``HIST`` contents stay.
+       like any other, while ``HIST`` contents stay. ``hist_hold`` returns to 0, so
+       updates write again from the first one that starts after the reset.
    * - Request raised in the first cycle after ``rst_n`` is released
      - The access waits until the compute domain has left reset and is then performed
        normally.
@@ -566,7 +593,7 @@ on which reset meets it and on how far the access has gone.
        not at all.
    * - ``cfg_rst_n`` alone during traffic
      - The compute domain is unaffected. Words, decisions, adaptation and the controller
-       carry on, and the registers keep their values.
+       carry on, and the registers keep their values, ``hist_hold`` included.
    * - Both resets together
      - Any access is cancelled as for ``cfg_rst_n``, and the compute domain resets as for
        ``rst_n``.

@@ -553,8 +553,57 @@ At each edge the engine decides as follows:
 
 A skipped update is not counted anywhere, neither in the histogram nor in
 ``UPDATES`` nor by the controller. Without register accesses during traffic no update
-is ever skipped. ``UPDATES`` counts started updates (32 bits, wrapping, reset 0).
+is ever skipped. ``UPDATES`` counts started updates (32 bits, wrapping, reset 0), held ones included (see
+`Histogram hold`_).
 
+Histogram hold
+--------------
+
+Software reads the histograms one bin at a time, and a read of all 1,024 bins takes tens
+of microseconds while updates go on. To read a picture of one moment, software sets
+``CONTROL.hist_hold`` (release 1.1), reads the bins and clears it again. While the hold
+stands, a started update reads its bin but writes nothing, so every bin keeps its count.
+Held updates are lost to the histograms, not deferred.
+
+An update writes its count exactly when ``hist_hold`` was 0 just before its start edge.
+The update that starts at edge c copies the bit into the operation register, and that
+copy decides its write at c+2. A write to ``CONTROL`` takes effect at the ``clk`` edge E
+that performs it. After a write at E that sets the hold, the update started at E still
+writes its count, even though its write edge c+2 comes after E, and every update that
+starts after E is held. After a write at E that clears the hold, the update started at E
+is held, and every update that starts after E writes. An update therefore always writes
+its whole count or nothing. For example, with continuous traffic, a write that sets the
+hold at edge 1,000 lets the update started at 1,000 write at 1,002, and the update
+started at 1,002 is held. A write that clears the hold at edge 2,000 holds the update
+started at 2,000, and the update started at 2,002 writes at 2,004.
+
+The hold changes only the SRAM write. A held update has started in every other respect.
+It occupies the engine's edge as any started update does (no operation starts at the
+next edge), it is counted in ``UPDATES``, and the controller counts it exactly as without
+the hold. For the same register accesses at the same edges, with only ``CONTROL[3]``
+different, the controller's intervals, violations, steps, swings and hold timer are the
+same cycle for cycle. Note that every ``HIST`` access in continuous traffic skips one
+update, hold or no hold, so reading all 1,024 bins removes 1,024 updates from
+``UPDATES`` and from the controller.
+
+Register-port ``HIST`` reads and writes work as before and keep the slot rule. A ``HIST``
+write under the hold sets the bin, which then keeps the written count until the hold is
+cleared. In the rules of the Romansh-EQ interface, section "When requests meet", an
+update that counts toward a bin is one that writes, so held updates never appear in a
+count.
+
+Seen from the register port, the write to ``CONTROL`` takes effect at some ``clk`` edge
+between the request and the acknowledge. A snapshot read under the hold is therefore
+equal to the histograms as they stood after the writes of every update started at or
+before one such edge. To take a snapshot, software reads ``CONTROL``, writes it back with
+bit 3 set and the other bits unchanged (so that adaptation and the controller go on),
+reads the bins, reads ``CONTROL`` again and then clears bit 3. If the second read finds
+bit 3 at 0, a compute reset came in between and the snapshot is discarded.
+
+A compute reset clears ``hist_hold`` with the rest of ``CONTROL``. An update whose write
+edge falls at or after the first edge under reset writes nothing, as for any operation
+in flight at a compute reset, and a held update never writes. A configuration reset
+leaves ``hist_hold`` as it is.
 
 Precision controller
 ====================

@@ -468,7 +468,14 @@ def run_gaps(late):
 
     vectors.gappy(2198, 600)
     vectors.drain()
-    vectors.block([read(eq.ADDRESS_UPDATES)] + tap_reads())
+    before = vectors.block([read(eq.ADDRESS_UPDATES)] + tap_reads())[1:]
+
+    # a level unit above 127 uses the top bit of A in the slicer errors and gradients
+    vectors.block([write(eq.ADDRESS_LEVEL, 160)])
+    vectors.gappy(400, 800)
+    vectors.drain()
+    after = vectors.block(tap_reads() + [write(eq.ADDRESS_LEVEL, 20)])[:len(before)]
+    expect(after != before, "gaps: nothing adapted at level 160")
     return vectors
 
 

@@ -269,36 +269,56 @@ with is 27 ps for setup and 8 ps for hold.
 Inside, ``clk`` drives the top's registers through a tree that delays them to meet the tiles'
 registers, which sit behind the twelve tile gates and each tile's 208 ps of insertion. The
 timing models carry the insertion delay from each clock pin to the registers behind it as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge, no derate).
+``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge, no derate). At the top these
+count the tiles' registers with their own insertion, so they span every register that ``clk``
+reaches.
 
-.. list-table::
+.. list-table:: Insertion delay of the hand-off models against the registers in flat timing
    :header-rows: 1
 
    * - Clock pin
-     - SS, earliest to latest (ps)
-     - FF, earliest to latest (ps)
-     - Mean at the top's registers, SS and FF (ps)
+     - Model, SS (ps)
+     - Model, FF (ps)
+     - Registers in flat timing, SS (ps)
+     - Registers in flat timing, FF (ps)
    * - ``romansh_eq`` ``clk``
-     - 427.9 to 700.6
-     - 270.9 to 291.3
-     - 653.6 and 403.5
+     - 621.6 to 700.6
+     - 386.9 to 434.3
+     - top 634.9 to 698.7 (mean 653.6), tiles 633.7 to 683.4
+     - top 394.8 to 427.1 (mean 403.5), tiles 392.7 to 431.6
    * - ``romansh_eq`` ``cfg_clk``
      - 148.0 to 176.7
      - 92.0 to 114.0
-     - 195.1 and 112.0
+     - 188.2 to 206.3 (mean 195.1)
+     - 105.0 to 123.1 (mean 112.0)
    * - ``eq_tile`` ``clk``
-     - 185.9 to 230.6
-     - 112.6 to 139.8
+     - 193.7 to 238.5
+     - 115.9 to 143.0
+     -
      -
 
-The insertion delays are those of the hand-off models of ``top_fourth_route`` (``make handoff``),
-and the means are from flat timing of the same layouts (``make flat-timing``), which agrees with
-the sign-off at commit 37d30eb. Flat timing drives each clock pin with the same
-``BUFx4f_ASAP7_75t_R`` as the data pins, where the models measure from the pin with no driver.
-It puts the top's registers at 634.9 to 698.7 ps on ``clk`` and 188.2 to 206.3 ps on
-``cfg_clk`` at SS, so the models' tables are not the spread of those registers. At FF the model's
-latest insertion at ``clk`` (291.3 ps) even lies below the mean of 403.5 ps, although the model's
-port arcs at FF agree with flat timing (see "Port timing"). We have not found the cause.
+The models in this table were built from the final databases of the release 1.0 build (commit
+a7a832f) with the corrected hand-off script, in a scratch run of ``make handoff-liberty`` on that
+build (record "View findings"). The register arrivals are from flat timing of the same layouts
+(``make flat-timing``), which drives each clock pin with the same ``BUFx4f_ASAP7_75t_R`` as the
+data pins, where the models measure from the pin with no driver. Without that driver the top's
+registers arrive 2.6 ps sooner at FF (392.2 to 424.5 ps, mean 400.9 ps).
+
+The models delivered with release 1.0 gave ``clk`` 427.9 to 700.6 ps at SS and 270.9 to
+291.3 ps at FF, so at FF even the latest insertion lay below every register. OpenSTA's
+``write_timing_model`` picks the earliest and the latest register by their latency with the
+tiles' insertion counted, but writes only the delay up to the chosen pin. At FF both ends fell on
+tile clock pins (``u_tile_3`` and ``u_tile_8``), so the 112.6 to 139.8 ps inside the tile were
+lost. At SS the latest register is one of the top's own and only the earliest was short. The
+hand-off script now writes the whole latency that ``report_clock_latency
+-include_internal_latency`` gives for the same registers. The ``clk`` insertion of the release
+1.0 models must not be given to a chip tree builder.
+
+The tile's models are now written with the transition that the top's tile gates give most tile
+clock pins, 26.1 ps at SS and 13.7 ps at FF (the median of the twelve pins, which range from
+22.7 to 48.1 ps at SS and 12.8 to 28.5 ps at FF). The release 1.0 models assumed an ideal edge
+there and put the tile's registers 7.8 ps (SS) and 3.3 ps (FF) early, at 185.9 to 230.6 ps and
+112.6 to 139.8 ps. See "Estimates and known weaknesses" for what this means for hold.
 
 Every port budget of the block counts from the mean clock arrival at its registers, not from the
 pin. The chip's tree must therefore reach the ``clk`` pin 653.6 ps (SS) and 403.5 ps (FF) earlier
@@ -618,12 +638,93 @@ than the budget's minimum of 0 ps outside the block allows.
 Flat timing (``make flat-timing``) also times the paths between the top and the tiles, which
 the sign-off times on the tiles' Liberty views. On the layouts before the last skew stage it read
 12.7 ps less hold at FF than the tile's FF view at the tile input ``u_tile_2/smp_data[21]``, where
-hold then failed by 0.8 ps (record "Top, fourth route", section "Project checks"). We have not
-found why the tile's FF view is so optimistic at this input, and the difference remains a
-weakness of the views. The skew stage now places hold buffers ahead of every tile input with less
-than 20 ps of hold on the views (75 buffers at 74 inputs). On the layouts signed off at commit
-37d30eb, flat timing at FF meets hold in both modes with +10.2 ps from the top into the tiles and
-+2.5 ps inside the tiles, the same as the tile alone.
+hold then failed by 0.8 ps (record "Top, fourth route", section "Project checks"). The skew stage
+now places hold buffers ahead of every tile input with less than 20 ps of hold on the views (75
+buffers at 74 inputs). On the layouts signed off at commit 37d30eb, flat timing at FF meets hold
+in both modes with +10.2 ps from the top into the tiles and +2.5 ps inside the tiles, the same as
+the tile alone.
 
-One result of the hand-off itself is not settled either. The top's FF model gives less ``clk``
-insertion than the mean arrival (see "Clocks").
+The same path on the release build (``sample[77]`` through ``tile_hold12252`` into
+``u_tile_2/link_out[21]``) reads +24.2 ps on the release 1.0 views and +11.4 ps in flat timing at
+FF, under the sign-off constraints. Compared point by point (record "View findings"), both
+analyses agree up to the tile's pins: the data reach the pin at 440.6 ps against 440.5 ps, and the
+clock path pessimism removed is 6.4 ps in both. The difference lies in the tile's hold
+requirement, which the view gives as 116.5 ps and flat timing puts at 129.2 ps. Rebuilt in the
+tile alone, the view's 116.5 ps became:
+
+.. list-table:: Hold requirement at ``smp_data[21]`` of the tile alone, FF
+   :header-rows: 1
+
+   * - Condition
+     - Requirement (ps)
+   * - as the release 1.0 view was written (ideal clock edge, no derate)
+     - 116.5
+   * - clock transition of 28.5 ps, as the top gives ``u_tile_2``
+     - 122.4
+   * - 5% derates
+     - 123.0
+   * - both
+     - 129.2
+
+So 5.9 ps came from the ideal clock edge at the tile's ``clk`` pin, and 6.5 ps from the derates
+on the tile's own clock tree and input buffer, which a hold check arc in a Liberty model cannot
+carry. The driving cell that the view keeps on the data pins adds 0.5 ps, and both analyses read
+the same tile SPEF. The corrected tile views take the median clock transition of the twelve tile
+pins (see "Clocks"). ``u_tile_2`` receives the slowest edge of the twelve, so 2.6 ps of the
+first part remain there.
+
+How far the views can be trusted for hold was measured at every data input of every tile (2,352
+pins), as the view's hold slack at the pin less the worst flat hold slack through it, under the
+sign-off constraints. These are scratch runs on the release build, with the tile views of release
+1.0 and the corrected ones.
+
+.. list-table:: Hold on the tile views less hold in flat timing
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 views, FF (ps)
+     - Corrected views, FF (ps)
+     - Release 1.0 views, SS (ps)
+     - Corrected views, SS (ps)
+   * - Tile inputs near a miss in flat timing, ``u_tile_2``
+     - +12.8
+     - +9.5
+     - +24.9
+     - +17.0
+   * - Tile inputs near a miss in flat timing, other tiles
+     - +9.8
+     - +6.5
+     - +18.9
+     - +11.1
+   * - Worst path from the top into the tiles (flat +10.2 at FF, +49.3 at SS)
+     - +7.1
+     - +3.8
+     - +10.6
+     - +2.8
+   * - Worst path from the tiles to the top, ``_early`` views for min (flat +9.6, +45.9)
+     - -1.8
+     - +1.3
+     - -5.1
+     - +2.3
+   * - Worst path between tiles, ``_early`` views for min (flat +33.0, +80.2)
+     - +3.5
+     - +3.4
+     - +12.4
+     - +12.0
+
+Near a miss means less than 30 ps of hold in flat timing at FF (264 inputs) and less than
+80 ps at SS (153 inputs), since no tile input has less than 49.3 ps at SS. The inputs with the
+largest excess are ``u_tile_2/smp_data[12]``, ``u_tile_0/link_in[83]`` (FF) and
+``u_tile_1/smp_data[12]`` (SS). Larger differences, up to +19.8 ps at FF, occur only at inputs
+with at least 32.9 ps of hold in flat timing.
+
+A top timed on the corrected tile views must therefore keep 10 ps of hold margin at the tile
+inputs at FF and 17 ps at SS, about 5% of the tile's insertion plus the slower edge at
+``u_tile_2``. The skew stage's 20 ps covers FF. With the ``_early`` views for min analysis, hold
+at the tile outputs agrees with flat timing within 2.3 ps. Flat timing remains the check of
+record for paths between the levels. Note that the top's flow and sign-off read the tile views
+that the tile's own flow writes, which share the ideal clock edge of the release 1.0 hand-off
+views and have no ``_early`` twin.
+
+The top's ``clk`` insertion in the release 1.0 hand-off models is wrong at both corners and is
+corrected as described under "Clocks".

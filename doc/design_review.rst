@@ -10,8 +10,11 @@ case were kept. The plan was fixed for each of them before the RTL was written. 
 review of the fixed plan found two more cases (R2-1 and R2-2). After the RTL freeze the
 tile gates' enable and the top's clock distribution were changed (specification, sections
 "Clocking" and "Clock distribution"), and the changed plan was reviewed again in the same
-way against the requirements alone (R3-1 to R3-12). The runs named below are
-the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two levels.
+way against the requirements alone (R3-1 to R3-12). Release 1.1 adds the histogram
+hold, and its plan (specification, section "Histogram hold", and the register map and request
+rules of the interface) was reviewed once more against the requirements alone (R4-1 to R4-9).
+The runs named below are the testbench runs (``+test=NAME``) and the flow and sign-off runs of
+the two levels. The hold's runs are those of the release 1.1 bench (``make eco-source``).
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +207,68 @@ the testbench runs (``+test=NAME``) and the flow and sign-off runs of the two le
        slew at SS on global-route parasitics (tree stage of run top_third_route).
      - sign-off clocks (clock slew)
 
+   * - R4-1
+     - Hold set, a ``HIST`` write of 0 to a bin, two held updates of it, the hold cleared and
+       one update after. The rows on a clear against updates and on back-to-back accesses
+       counted every started update (3), where the hold gives 1.
+     - serious
+     - An update that counts toward a bin is one that writes. Held updates are lost, not
+       deferred, and ``UPDATES`` counts them.
+     - hold (all 1,024 bins against the model), model checks of the hold
+   * - R4-2
+     - The read row under the hold gave the count "when the hold took effect", but the update
+       that started at that edge still writes two edges later.
+     - serious
+     - A read returns the count after the writes of every update started at or before the
+       edge that set the hold.
+     - hold (edge-dependent bins checked for each possible edge)
+   * - R4-3
+     - The edge E of the ``CONTROL`` write cannot be seen at the ports, so a bench could not
+       tell which updates a snapshot holds.
+     - serious
+     - The write takes effect at one ``clk`` edge between the request and the acknowledge,
+       and a snapshot equals the histograms at one such edge.
+     - hold (the edge is found from the decisions, since the same write changes the flags,
+       and must lie between request and acknowledge)
+   * - R4-4
+     - With and without the hold the controller differs unless the port accesses are the
+       same, because every ``HIST`` access skips one update.
+     - serious
+     - The equality holds for the same accesses at the same edges with only ``CONTROL[3]``
+       different, and the skip is stated.
+     - hold (``STATUS``, ``SWINGS`` and ``UPDATES`` against a run without the hold), model
+       checks
+   * - R4-5
+     - A compute reset with a writing update in flight: the plan did not say whether its
+       write two edges later happens.
+     - serious
+     - An update whose write edge falls at or after the first edge under reset writes
+       nothing, and a held update never writes.
+     - reset_compute (operations in flight at a compute reset), hold (compute reset in held
+       traffic)
+   * - R4-6
+     - Read literally, the clear rule also held updates from before the hold was set.
+     - minor
+     - The rule is stated once: an update writes exactly when the hold bit was 0 just before
+       its start edge.
+     - hold, model checks of both slot parities
+   * - R4-7
+     - Setting the hold by writing 8 to ``CONTROL`` turns adaptation and the controller off.
+     - minor
+     - The snapshot procedure reads ``CONTROL`` and writes it back with bit 3 changed.
+     - hold (the write keeps the other bits)
+   * - R4-8
+     - A compute reset in the middle of a snapshot clears the hold unseen.
+     - minor
+     - Software reads ``CONTROL`` again before the clear and discards the snapshot if bit 3
+       is 0.
+     - hold (``CONTROL`` read in the first cycle after the reset)
+   * - R4-9
+     - "Hold" named both the controller's hold timer and the histogram hold.
+     - minor
+     - The register map says "controller hold" for ``STATUS[8]``, ``SWING`` and ``HOLD``.
+     - none needed
+
 Four more cases were worked through and showed no fault, so the plan kept them unchanged.
 Ordering step-down by magnitude (DR-15) stands, because with the rounding of DR-4 the loss
 of a tap is at most 8 LSB, and at most its magnitude for small taps. Registering the tile
@@ -215,3 +280,9 @@ release check compares the two in every cycle. ``valid[TILE_LAST_STAGE-2:0]`` (R
 cannot fall below 12. The twelve enable registers are unknown at power-up (R3-4), but the
 direct reset term masks them until they load under reset, which the four-state reset
 simulation covers.
+
+The hold's review also worked 22 cases through the changed plan that showed no fault, among
+them a set at the edge of an update start, gapped traffic, back-to-back set and clear, a
+same-value write, a ``HIST`` access against a held update, saturation at 2^32 - 1 under the
+hold, a configuration reset while held and the first access after each reset. The hold run and
+the model checks cover each of them.

@@ -18,7 +18,7 @@
        REG_STEP:      return written & 32'h7;
        REG_LEVEL:     return written & 32'hFF;
        REG_FREEZE:    return written & freeze_mask;
-@@ -463,6 +463,108 @@
+@@ -463,6 +463,112 @@
      return total;
    endfunction
  
@@ -55,6 +55,10 @@
 +    end
 +    background_busy = 1'b0;
 +  endtask
++
++  // The port is served from its own process. Verilator 5.046 stops with an internal error on a
++  // fork of this task inside the gate-level model of the power-state check.
++  always @(posedge background_busy) serve_background();
 +
 +  // A write of an M record may take effect at any of several edges. Its K records give the
 +  // decisions for each, and its O records the bin counts that depend on it.
@@ -127,7 +131,7 @@
    task automatic play_cycle(input int number, input int record, input logic valid, input logic [DATA_BITS-1:0] data,
                              input logic expected_valid, input bit data_defined, input logic [DEC_BITS-1:0] expected_data);
      @(negedge clk);
-@@ -473,6 +575,12 @@
+@@ -473,6 +579,12 @@
      #(check_delay);
      if (dec_valid !== expected_valid)
        mismatch($sformatf("line %0d record %0d: dec_valid expected %0d got %0d", number, record, expected_valid, dec_valid));
@@ -140,7 +144,7 @@
      if (data_defined && dec_data !== expected_data) begin
        int lane;
        for (lane = 0; lane < LANES; lane++)
-@@ -508,6 +616,8 @@
+@@ -508,6 +620,8 @@
    task automatic play_idle_block(input int number, input int cycles);
      int end_edge;
  
@@ -149,7 +153,7 @@
      fork
        begin
          repeat (cycles) begin
-@@ -525,10 +635,16 @@
+@@ -525,10 +639,16 @@
          for (int i = 0; i < access_count; i++) begin
            logic [31:0] rdata;
            bit acknowledged;
@@ -168,7 +172,7 @@
          end
          accesses_done_edge = edge_count;
        end
-@@ -601,6 +717,54 @@
+@@ -601,6 +721,49 @@
            play_idle_block(number, cycles);
          end
          "W", "R": mismatch($sformatf("line %0d: register access outside an idle block", number));
@@ -188,12 +192,7 @@
 +            span_matches = 0;
 +            span_line = number;
 +          end
-+          if (!background_busy) begin
-+            background_busy = 1'b1;
-+            fork
-+              serve_background();
-+            join_none
-+          end
++          background_busy = 1'b1;
 +        end
 +        "K": take_candidate(line, number);
 +        "O": begin
@@ -223,7 +222,7 @@
          "F": ;
          "E": ended = 1'b1;
          default: mismatch($sformatf("line %0d: unknown record '%s'", number, line));
-@@ -819,7 +983,7 @@
+@@ -819,7 +982,7 @@
      end
  
      // every writable register back to its reset value
@@ -232,7 +231,7 @@
      reg_check(REG_STATUS, 32'h37, "manual flags before reset");
      for (int i = 0; i < SWEEP_COUNT; i++)
        reg_write(SWEEP_REGISTERS[i], pick_value(SWEEP_REGISTERS[i]));
-@@ -1016,6 +1180,56 @@
+@@ -1016,6 +1179,56 @@
      check_ack_count("register accesses during traffic");
    endtask
  
@@ -289,7 +288,7 @@
    // throughput and latency from the ports
    task automatic report_figures();
      int outputs;
-@@ -1039,6 +1253,7 @@
+@@ -1039,6 +1252,7 @@
    // main
    initial begin
      string path;
@@ -297,7 +296,7 @@
      bit vectors_required;
  
      clk = 1'b0;
-@@ -1087,6 +1302,11 @@
+@@ -1087,6 +1301,11 @@
      outcome_before = 0;
      outcome_after = 0;
      outcome_either = 0;
@@ -309,7 +308,7 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1100,7 +1320,11 @@
+@@ -1100,7 +1319,11 @@
      join_none
  
      // watchdog budget
@@ -322,7 +321,7 @@
      vector_file = $fopen(path, "r");
      vectors_required = test_name != "reset_cfg";
      cycle_budget = 600000;
-@@ -1129,6 +1353,7 @@
+@@ -1129,6 +1352,7 @@
        "reset_compute": run_compute_reset_procedures();
        "reset_cfg":     run_cfg_reset_procedures();
        "reset_both":    run_both_reset_procedures();

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 name=check-targets
 build_root=build
+out=build/checks/check_targets
 levels=()
 placed=""
 floorplan=""
@@ -15,13 +16,14 @@ fail() {
   exit 1
 }
 
-usage="usage: check_targets.sh [--level eq_tile|romansh_eq]... [--placed ODB] [--floorplan ODB] [--build-root DIR]"
+usage="usage: check_targets.sh [--level eq_tile|romansh_eq]... [--placed ODB] [--floorplan ODB] [--build-root DIR] [--build DIR]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --level) [ $# -ge 2 ] || fail "$usage"; levels+=("$2"); shift 2 ;;
     --placed) [ $# -ge 2 ] || fail "$usage"; placed="$2"; shift 2 ;;
     --floorplan) [ $# -ge 2 ] || fail "$usage"; floorplan="$2"; shift 2 ;;
     --build-root) [ $# -ge 2 ] || fail "$usage"; build_root="$2"; shift 2 ;;
+    --build) [ $# -ge 2 ] || fail "$usage"; out="$2"; shift 2 ;;
     *) fail "$usage" ;;
   esac
 done
@@ -48,7 +50,6 @@ stage_file() {
 floorplan_name=$(stage_file floorplan) || fail "no floorplan stage in flow/flow.mk"
 place_name=$(stage_file place) || fail "no place stage in flow/flow.mk"
 
-out=build/checks/check_targets
 mkdir -p "$out"
 tile_chains="$out/eq_tile.chains"
 

@@ -58,7 +58,7 @@ check-targets-bad:
 	  || { tail -5 $(CHECKS_BUILD)/check_targets_bad/move_pin.log; echo "FAIL check-targets-bad: no bad database"; exit 1; }
 	@tests/checks/expect_fail.sh check-targets-bad "pin_sides" \
 	  tests/checks/check_targets.sh --level eq_tile --placed $(CHECKS_BUILD)/check_targets_bad/4_place.odb \
-	  --floorplan build/eq_tile/2_floorplan.odb
+	  --floorplan build/eq_tile/2_floorplan.odb --build $(CHECKS_BUILD)/check_targets_bad
 
 # clock gating and Vt mix, the whole block through the top's netlist
 gating-share:

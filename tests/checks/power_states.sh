@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 name=power-states
 build=build/checks/power_states
 model=build/checks/power_states_model
+source=.
 top_netlist=build/romansh_eq/6_final.v
 top_spef=build/romansh_eq/6_final.spef
 tile_netlist=build/eq_tile/6_final.v
@@ -21,7 +22,7 @@ fail() {
 }
 
 usage="usage: power_states.sh [--top-netlist FILE] [--top-spef FILE|none] [--tile-netlist FILE] [--tile-spef FILE]
-       [--states FILE] [--build DIR] [--model DIR] [--time-limit SECONDS] [--jobs COUNT]"
+       [--states FILE] [--source DIR] [--build DIR] [--model DIR] [--time-limit SECONDS] [--jobs COUNT]"
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$usage"
   case "$1" in
@@ -30,6 +31,7 @@ while [ $# -gt 0 ]; do
     --tile-netlist) tile_netlist="$2" ;;
     --tile-spef) tile_spef="$2" ;;
     --states) states="$2" ;;
+    --source) source="$2" ;;
     --build) build="$2" ;;
     --model) model="$2" ;;
     --time-limit) time_limit="$2" ;;
@@ -47,13 +49,16 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 cell_sources=("$cell_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cell_dir/empty.v")
-bench_sources=(rtl/eq_pkg.sv tb/models/fakeram7_256x32.sv tb/romansh_eq_tb.sv
+bench_sources=("$source/rtl/eq_pkg.sv" "$source/tb/models/fakeram7_256x32.sv" "$source/tb/romansh_eq_tb.sv"
   tests/checks/power_states/power_states_tb.sv tests/checks/power_states/power_states.vlt)
+vectors="$source/tests/cases/vectors"
 for file in "${cell_sources[@]}" "${bench_sources[@]}" tests/checks/power_states.py tests/checks/power_states.tcl \
     constraints/romansh_eq.func.sdc "$states"; do
   [ -f "$file" ] || fail "$file not found"
 done
+[ -d "$vectors" ] || fail "$vectors not found"
 echo "$(verilator --version), $(sta -version 2>&1 | head -1) (OpenSTA)"
+[ "$source" = . ] || echo "sources: $source"
 
 # netlists and parasitics
 development=0
@@ -84,7 +89,7 @@ if [ -n "$top_spef" ]; then
 fi
 
 # activity windows
-python3 tests/checks/power_states.py windows --states "$states" --vectors tests/cases/vectors > "$build/windows.txt" \
+python3 tests/checks/power_states.py windows --states "$states" --vectors "$vectors" > "$build/windows.txt" \
   || { tail -1 "$build/windows.txt"; exit 1; }
 echo "windows (state, run, adc_valid, first vector line, cycles):"
 cut -d' ' -f1-5 "$build/windows.txt" | sed 's/^/  /'
@@ -106,10 +111,11 @@ done
 
 verilator_options=(--binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
   --trace-vcd --trace-underscore --top-module power_states_tb)
-model_sources=(tests/checks/power_states/power_states.vlt rtl/eq_pkg.sv "$sources/top.v" "$sources/tile.v"
-  "$sources"/cells_{R,L,SL}.v tb/models/fakeram7_256x32.sv tb/romansh_eq_tb.sv tests/checks/power_states/power_states_tb.sv)
+model_sources=(tests/checks/power_states/power_states.vlt "$source/rtl/eq_pkg.sv" "$sources/top.v" "$sources/tile.v"
+  "$sources"/cells_{R,L,SL}.v "$source/tb/models/fakeram7_256x32.sv" "$source/tb/romansh_eq_tb.sv"
+  tests/checks/power_states/power_states_tb.sv)
 key=$( { verilator --version; echo "${verilator_options[*]}"
-         sha256sum "$sources.new"/*.v "${bench_sources[@]}" | sed "s| $sources.new/| |"; } | sha256sum | cut -d' ' -f1)
+         sha256sum "$sources.new"/*.v "${bench_sources[@]}" | sed "s| $sources.new/| |; s| $source/| |"; } | sha256sum | cut -d' ' -f1)
 
 if [ -x "$model/sim" ] && [ "$(cat "$model/key" 2> /dev/null)" = "$key" ]; then
   echo "gate-level model: up to date ($model)"
@@ -130,8 +136,13 @@ else
 fi
 
 # activity in each window
-# Each window is simulated once, and again only when its vector file changes.
+# Each window is simulated once, and again only when its vector file changes. The 1.0 bench
+# reads its vectors below its working folder and the 1.1 bench from +vectors, so the
+# simulation runs in the source folder and is given both.
 mkdir -p "$model/activity"
+model_path=$(realpath "$model")
+activity_path="$model_path/activity"
+vectors_path=$(realpath "$vectors")
 started=$SECONDS
 pids=()
 windows=()
@@ -139,15 +150,15 @@ while read -r state run valid line cycles window; do
   case " ${windows[*]} " in *" $window "*) continue ;; esac
   windows+=("$window")
   activity="$model/activity/$window"
-  vector_key=$(sha256sum "tests/cases/vectors/$run.txt" | cut -d' ' -f1)
+  vector_key=$(sha256sum "$vectors/$run.txt" | cut -d' ' -f1)
   if [ -f "$activity.vcd" ] && [ "$(cat "$activity.key" 2> /dev/null)" = "$vector_key" ] \
       && grep -q '^WINDOW ' "$activity.log" 2> /dev/null; then
     echo "activity $window: up to date"
     continue
   fi
   rm -f "$activity.vcd" "$activity.key" "$activity.log"
-  timeout "$time_limit" "$model/sim" +test="$run" +period_ns=0.9033 +window_line="$line" +window_cycles="$cycles" \
-    +activity="$activity.vcd" > "$activity.log" 2>&1 &
+  ( cd "$source" && exec timeout "$time_limit" "$model_path/sim" +test="$run" +vectors="$vectors_path" +period_ns=0.9033 \
+      +window_line="$line" +window_cycles="$cycles" +activity="$activity_path/$window.vcd" ) > "$activity.log" 2>&1 &
   pids+=("$!:$window:$vector_key")
 done < "$build/windows.txt"
 for entry in "${pids[@]}"; do

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 name=reset-xcheck
 build=build/checks/reset_xcheck
+source=.
 edit_file=""
 netlists=()
 time_limit=600
@@ -14,9 +15,10 @@ fail() {
   exit 1
 }
 
-usage="usage: reset_xcheck.sh [--sed FILE] [--netlist FILE]... [--build DIR] [--time-limit SECONDS]"
+usage="usage: reset_xcheck.sh [--source DIR] [--sed FILE] [--netlist FILE]... [--build DIR] [--time-limit SECONDS]"
 while [ $# -gt 0 ]; do
   case "$1" in
+    --source) [ $# -ge 2 ] || fail "$usage"; source="$2"; shift 2 ;;
     --sed) [ $# -ge 2 ] || fail "$usage"; edit_file="$2"; shift 2 ;;
     --netlist) [ $# -ge 2 ] || fail "$usage"; netlists+=("$2"); shift 2 ;;
     --build) [ $# -ge 2 ] || fail "$usage"; build="$2"; shift 2 ;;
@@ -33,13 +35,16 @@ done
 cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 seq_cells="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 [ -f "$seq_cells" ] || fail "$seq_cells not found"
-[ -f tb/models/fakeram7_256x32.sv ] || fail "tb/models/fakeram7_256x32.sv not found"
+sram_model="$source/tb/models/fakeram7_256x32.sv"
+[ -d "$source/rtl" ] || fail "$source/rtl not found"
+[ -f "$sram_model" ] || fail "$sram_model not found"
 echo "$(iverilog -V 2>&1 | head -1)"
+[ "$source" = . ] || echo "sources: $source"
 
 # RTL copy, edited for a bad-input run
 rm -rf "$build"
 mkdir -p "$build"
-cp -r rtl "$build/rtl" || fail "cannot copy rtl"
+cp -r "$source/rtl" "$build/rtl" || fail "cannot copy $source/rtl"
 if [ -n "$edit_file" ]; then
   [ -f "$edit_file" ] || fail "$edit_file not found"
   edited=()
@@ -92,7 +97,7 @@ else
   done
   echo "design: netlist ${netlists[*]}"
 fi
-sources+=(tb/models/fakeram7_256x32.sv tests/checks/reset_xcheck_tb.sv)
+sources+=("$sram_model" tests/checks/reset_xcheck_tb.sv)
 
 # compile
 iverilog -g2012 -s reset_xcheck_tb -o "$build/reset_xcheck.vvp" "${sources[@]}" > "$build/compile.log" 2>&1

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 name=tile-gate-release
 build=build/checks/tile_gate_release/rtl_run
+source=.
 edit_file=""
 time_limit=300
 
@@ -13,9 +14,10 @@ fail() {
   exit 1
 }
 
-usage="usage: tile_gate_release.sh [--sed FILE] [--build DIR] [--time-limit SECONDS]"
+usage="usage: tile_gate_release.sh [--source DIR] [--sed FILE] [--build DIR] [--time-limit SECONDS]"
 while [ $# -gt 0 ]; do
   case "$1" in
+    --source) [ $# -ge 2 ] || fail "$usage"; source="$2"; shift 2 ;;
     --sed) [ $# -ge 2 ] || fail "$usage"; edit_file="$2"; shift 2 ;;
     --build) [ $# -ge 2 ] || fail "$usage"; build="$2"; shift 2 ;;
     --time-limit) [ $# -ge 2 ] || fail "$usage"; time_limit="$2"; shift 2 ;;
@@ -30,13 +32,16 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 seq_cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 [ -f "$seq_cells" ] || fail "$seq_cells not found"
-[ -f tb/models/fakeram7_256x32.sv ] || fail "tb/models/fakeram7_256x32.sv not found"
+sram_model="$source/tb/models/fakeram7_256x32.sv"
+[ -d "$source/rtl" ] || fail "$source/rtl not found"
+[ -f "$sram_model" ] || fail "$sram_model not found"
 echo "$(iverilog -V 2>&1 | head -1)"
+[ "$source" = . ] || echo "sources: $source"
 
 # RTL copy, edited for a bad-input run
 rm -rf "$build"
 mkdir -p "$build"
-cp -r rtl "$build/rtl" || fail "cannot copy rtl"
+cp -r "$source/rtl" "$build/rtl" || fail "cannot copy $source/rtl"
 if [ -n "$edit_file" ]; then
   [ -f "$edit_file" ] || fail "$edit_file not found"
   edited=()
@@ -61,7 +66,7 @@ sources=("$build/rtl/eq_pkg.sv")
 for file in "$build"/rtl/*.sv; do
   [ "$file" = "$build/rtl/eq_pkg.sv" ] || sources+=("$file")
 done
-sources+=("$build/asap7_icg.v" tb/models/fakeram7_256x32.sv tests/checks/tile_gate_release_tb.sv)
+sources+=("$build/asap7_icg.v" "$sram_model" tests/checks/tile_gate_release_tb.sv)
 
 # compile
 iverilog -g2012 -s tile_gate_release_tb -o "$build/tile_gate_release.vvp" "${sources[@]}" > "$build/compile.log" 2>&1

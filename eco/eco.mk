@@ -33,7 +33,9 @@ eco-model-check: eco-source
 # timing repair on the patched extraction, then the final files and the GDS as for the frozen top
 ECO_BUILD := $(BUILD_ROOT)/romansh_eq_eco
 ECO_FROZEN := $(BUILD_ROOT)/romansh_eq
+# thread counts of the stages, pinned because detailed routing repeats exactly only at a fixed count
 ECO_THREADS := 8
+ECO_REPAIR_THREADS := 14
 eco_rtl = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(romansh_eq_rtl))
 eco_env = FLOW_LEVEL=romansh_eq FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(romansh_eq_sdc)
 
@@ -86,13 +88,15 @@ $(ECO_BUILD)/6_patch.odb: $(ECO_BUILD)/.stamp/6_patch
 	  || (tail -20 $(ECO_BUILD)/6_patch.log; exit 1)
 
 $(ECO_BUILD)/.stamp/6_repair: $(ECO_BUILD)/6_patch.odb FORCE
-	$(call stamp,$@,$(ECO_BUILD)/6_patch.odb $(ECO_BUILD)/6_patch.spef $(ECO_BUILD)/6_patch_cells.txt \
+	$(call stamp,$@,$(ECO_BUILD)/6_patch.odb $(ECO_BUILD)/6_patch.spef $(ECO_BUILD)/6_patch_cells.txt $(ECO_BUILD)/scan_chains.txt \
+	  $(ECO_BUILD)/eco_cones.tcl \
 	  flow/scripts/eco_repair.tcl flow/scripts/eco_procs.tcl eco/config.tcl $(openroad_common) \
 	  flow/romansh_eq/config.tcl $(romansh_eq_sdc) $(romansh_eq_macro_views))
 
 $(ECO_BUILD)/6_repair.odb: $(ECO_BUILD)/.stamp/6_repair
 	@echo "eco: repair"
-	@env $(eco_env) openroad -threads $(ECO_THREADS) -no_splash -exit flow/scripts/eco_repair.tcl \
+	@env $(eco_env) FLOW_ECO_CONES=$(ECO_BUILD)/eco_cones.tcl openroad -threads $(ECO_REPAIR_THREADS) -no_splash -exit \
+	  flow/scripts/eco_repair.tcl \
 	  < /dev/null > $(ECO_BUILD)/6_repair.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/6_repair.log; exit 1)
 
@@ -116,3 +120,11 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/.stamp/6_gds
 	  -rd gds="$(platform_gds) $(romansh_eq_macro_gds)" -rd black_boxes="$(romansh_eq_black_boxes)" -r flow/scripts/stream.py \
 	  > $(ECO_BUILD)/6_gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/6_gds.log; exit 1)
+
+# hand-off views and power results of release 1.1, beside those of release 1.0
+ECO_HANDOFF_BUILD := $(BUILD_ROOT)/handoff_eco
+
+.PHONY: handoff-eco
+handoff-eco: eco-source eco-gds
+	$(MAKE) handoff handoff-pins handoff-liberty power-results HANDOFF_BUILD=$(ECO_HANDOFF_BUILD) \
+	  HANDOFF_TOP_SOURCE=$(ECO_BUILD) POWER_RESULTS_SOURCE=$(ECO_SOURCE)

@@ -139,9 +139,12 @@ handoff-liberty: $(foreach corner,$(handoff_corners),$(HANDOFF_BUILD)/romansh_eq
 # power of the three states on the final netlists, split by kind
 POWER_RESULTS_BUILD ?= $(HANDOFF_BUILD)/power
 POWER_RESULTS_MODEL ?= $(HANDOFF_BUILD)/power_model
+# the bench, RTL and vectors that give the activity: the repository's, or release 1.1's patched copy
+POWER_RESULTS_SOURCE ?= .
 
 .PHONY: power-results
 power-results:
 	@THREADS=$(HANDOFF_THREADS) tests/checks/handoff_power.sh --top-netlist $(HANDOFF_TOP_NETLIST) \
 	  --top-spef $(HANDOFF_TOP_SPEF) --tile-netlist $(HANDOFF_TILE_NETLIST) --tile-spef $(HANDOFF_TILE_SPEF) \
+	  --source $(POWER_RESULTS_SOURCE) \
 	  --build $(POWER_RESULTS_BUILD) --model $(POWER_RESULTS_MODEL)

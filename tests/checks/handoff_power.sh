@@ -10,6 +10,7 @@ top_netlist=build/romansh_eq/6_final.v
 top_spef=build/romansh_eq/6_final.spef
 tile_netlist=build/eq_tile/6_final.v
 tile_spef=build/eq_tile/6_final.spef
+source_root=.
 time_limit=1800
 threads="${THREADS:-4}"
 
@@ -19,7 +20,7 @@ fail() {
 }
 
 usage="usage: handoff_power.sh [--top-netlist FILE] [--top-spef FILE] [--tile-netlist FILE] [--tile-spef FILE]
-       [--build DIR] [--model DIR]"
+       [--build DIR] [--model DIR] [--source DIR]"
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$usage"
   case "$1" in
@@ -29,6 +30,7 @@ while [ $# -gt 0 ]; do
     --tile-spef) tile_spef="$2" ;;
     --build) build="$2" ;;
     --model) model="$2" ;;
+    --source) source_root="$2" ;;
     *) fail "$usage" ;;
   esac
   shift 2
@@ -41,7 +43,8 @@ command -v sta > /dev/null || fail "sta not found"
 mkdir -p "$build"
 states="$build/states"
 tests/checks/power_states.sh --top-netlist "$top_netlist" --top-spef "$top_spef" --tile-netlist "$tile_netlist" \
-  --tile-spef "$tile_spef" --build "$states" --model "$model" --jobs 1 > "$build/power_states.log" 2>&1
+  --tile-spef "$tile_spef" --source "$source_root" --build "$states" --model "$model" --jobs 1 \
+  > "$build/power_states.log" 2>&1
 check_status=$?
 tail -1 "$build/power_states.log"
 [ -f "$states/windows.txt" ] || fail "the power-state check left no windows, see $build/power_states.log"

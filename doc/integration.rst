@@ -116,6 +116,13 @@ instances ``u_histogram.g_ram[0].u_ram.u_macro`` to ``g_ram[3]`` place.
 Outline and placement
 =====================
 
+.. figure:: pictures/eq_tile_6_final.png
+   :width: 320
+
+   The routed ``eq_tile``, 70.311 um square: placed cells in grey (fill, decap and tap cells left
+   out), M4 wires in teal, M5 wires and supply straps in orange. Drawn from the tile's final
+   database of the release 1.0 build by ``make pictures`` (``flow/scripts/picture.py``).
+
 .. list-table::
    :header-rows: 1
 
@@ -265,6 +272,15 @@ Clocks
 ``cfg_clk`` is the register port's clock at 8 ns, asynchronous to ``clk``, and enters on the west
 edge. In scan shift both ports carry a 10 ns clock. The uncertainty that the block was closed
 with is 27 ps for setup and 8 ps for hold.
+
+.. figure:: pictures/romansh_eq_clock.png
+   :width: 480
+
+   Clock distribution of ``romansh_eq`` over its floorplan: the trunk from the ``clk`` pin up the
+   spine and along the strips and the row channel (blue), its 32 taps (orange) and the twelve
+   tile gates with their balance buffers (red). Drawn from the top's final database of the
+   release 1.0 build by ``make pictures`` (``flow/scripts/clock_picture.tcl`` and
+   ``flow/scripts/picture.py``). The register trees below the taps are left out.
 
 Inside, ``clk`` drives the top's registers through a tree that delays them to meet the tiles'
 registers, which sit behind the twelve tile gates and each tile's 208 ps of insertion. The

@@ -51,3 +51,10 @@ release_1_0,romansh_eq,route,a7a832f,-43.5,-813.3,-15.4,0,0,2907.9,20100,12 thre
 release_1_0,romansh_eq,eco,a7a832f,-39.8,-96.3,1.3,0,0,2935.9,20327,12 threads in 31.6 min; same summary as the build of record
 release_1_0,romansh_eq,fix,a7a832f,-19.9,-44.3,5.0,0,0,2940.9,20348,7 threads in 45.1 min; same summary as the build of record
 release_1_0,romansh_eq,skew,a7a832f,6.1,0.0,5.1,0,0,2947.4,20428,10 threads in 34.4 min; final netlist and DEF equal to the build of record; sign-off --release PASS (setup +6.1 ps SS and hold +3.6 ps FF)
+eco_attempt_1,romansh_eq,patch,e77c679,,,,,,,,script stopped before routing (mismatched bracket); scripts not yet committed
+eco_attempt_2,romansh_eq,patch,e77c679,,,,,,,,script stopped before routing (unset variable); scripts not yet committed
+eco_attempt_3,romansh_eq,patch,e77c679,,,,,,,,RSZ-3006 at repair: buffer ahead of a load marked untouchable; scripts not yet committed
+eco_attempt_4,romansh_eq,patch,e77c679,,,,,,,,RSZ-3009 at hold repair on a frozen net with new loads; scripts not yet committed
+eco_attempt_5,romansh_eq,patch,e77c679,-244.9,-2214.5,5.1,0,0,2968.3,20649,8 threads in 69 min; no leaf buffers and repair on estimates before routing; 340 nets routed again; sign-off equiv structure crossings placement grid routing macros passed on it
+eco_attempt_6,romansh_eq,patch,b3e8b54,-405.2,-2340.1,-7.0,0,0,2979.5,20741,8 threads in 67 min; 205 copied gates 2 registers 1 clock gate 105 leaf buffers; 431 nets routed again; both new registers in chain 3
+eco_attempt_6,romansh_eq,repair,b3e8b54,-137.3,-381.4,5.4,0,0,2980.2,20746,14 threads in 34 min (third run of the stage; first stopped with EST-0104 and second was stopped to move a clock); 48 nets routed again; -41.9 ps on frozen compute_rst_n paths to the tile gates

@@ -11,15 +11,60 @@ power.
 
 ![romansh_eq routed: twelve tiles around the spine with its four SRAMs](doc/pictures/romansh_eq_6_final.png)
 
-This is **release 1.0**, and both levels are **signed off**. Its build is commit a7a832f:
-`make signoff THREADS=12 SIGNOFF_OPTIONS=--release` on a clean clone of that commit rebuilt
-both levels from RTL to GDS in 4 h 40 min and gave SIGNOFF PASS under the release bars for
-`signoff/eq_tile.toml` and `signoff/romansh_eq.toml`, die-area goals included, with nothing on
-the pending list. Every project check and every bad input of those checks passed in the same
-run (record "Release 1.0"). The commits after a7a832f change documents, run records, the
-Makefile's list of pictures and comments only, so no stage of the build depends on them. The
-build repeats the earlier build of record (run `top_fourth_route`, signed off at commit 37d30eb)
-file for file, so figures from that run are the release's as well. Nothing is open.
+## Releases
+
+| Release | Commit | What it is | Status |
+|---|---|---|---|
+| 1.0 | a7a832f (build), documents to a937985 | both levels from RTL to GDS | **signed off**: SIGNOFF PASS under the release bars at both levels (record "Release 1.0") |
+| 1.1 | b3e8b54 (build of the ECO) | 1.0 with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), added as a functional ECO on the routed top of 1.0 | **not signed off**: see "Release 1.1" below |
+
+Release 1.0 stays buildable from this checkout. Its RTL, bench, model and flow scripts are
+frozen, and `make` rebuilds its databases file for file (stages rerun only when the contents of
+their inputs change). Release 1.1 is a patch in `eco/` that `make eco-source` applies to a copy
+of the sources, and two scripted stages on the final database of the 1.0 top (record "ECO,
+histogram hold"). The tiles are those of release 1.0.
+
+### Release 1.0
+
+Its build is commit a7a832f: `make signoff THREADS=12 SIGNOFF_OPTIONS=--release` on a clean
+clone of that commit rebuilt both levels from RTL to GDS in 4 h 40 min and gave SIGNOFF PASS
+under the release bars for `signoff/eq_tile.toml` and `signoff/romansh_eq.toml`, die-area goals
+included, with nothing on the pending list. Every project check and every bad input of those
+checks passed in the same run (record "Release 1.0"). The build repeats the earlier build of
+record (run `top_fourth_route`, signed off at commit 37d30eb) file for file, so figures from
+that run are the release's as well.
+
+### Release 1.1
+
+Release 1.1 is **not signed off**. Its layout is the build of commit b3e8b54 on the frozen
+1.0 databases: the ECO copied 205 gates of the patched synthesis, two registers, a clock gate
+and 105 leaf buffers into the routed top, moved no frozen cell, and routed the changed nets
+clean (record "ECO, histogram hold"). `signoff run signoff/romansh_eq_eco.toml` on it passed 29
+checks, among them equivalence with the patched RTL, `[frozen]` (pins, pin order, outline,
+placement and the clock tree but the three new sinks), the ECO goals (318 cells added, 0 moved,
+1,130 nets rerouted), DRC, LVS, hold at every corner and the bench, coverage and mutants of the
+patched design. It failed setup at SS by 137.3 ps on 10 endpoints and the slew limit on 21 pins,
+and has no record row yet. Each miss stands in `signoff/pending` with its figure and cause. The
+ECO leaves the patch stage with two faults that need another run of it: frozen nets that gain a
+leaf buffer are routed again whole, and the copied cones were repaired on placement estimates
+that the routed extraction read up to 140 ps slower.
+
+| Target | Required | Release 1.1 | Run |
+|---|---|---|---|
+| Function | histogram hold as specified | equivalence of the layout with the patched RTL proved; bench with the `hold` run passes (12 runs, 12 s) | ECO sign-off; sign-off bench |
+| Top setup, SS | WNS >= 0 | -137.3 ps on 10 endpoints (TT +76.2 ps, FF +158.2 ps) | ECO sign-off |
+| Top hold, every corner and mode | >= 0 | +4.3 ps (FF); `adc_valid` to `u_histogram.valid[0]` +4.3 ps, was +3.6 ps | ECO sign-off |
+| Frozen base | no frozen cell moved | 0 moved, 0 removed, 0 resized; 318 added, 1,130 nets rerouted | ECO sign-off, `[frozen]` and goals |
+| Slew and capacitance | 320 ps, Liberty | 21 pins over at SS (worst 492.5 ps), 1 capacitance pin | ECO sign-off |
+| DRC, LVS | clean | clean (drc on 170 of 850 windows) | ECO sign-off |
+| IR drop, top | at most 2.5% | 1.38% (estimate); power 144.8 mW at TT (estimate) | ECO sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 98.8%; 29 of 30, 17 of 20 | ECO sign-off |
+| Scan chains | every chain shifts | top chains of 3,687 (one) and 3,688 (seven) flops on `clk` and 84 on `cfg_clk`, the new registers in chains 2 and 5 | `make checks-eco` |
+| Project checks | pass | reset-xcheck, tile-gate-release, check-targets, gating share, SLVT share (3.47%) and scan shift pass; flat timing fails setup as the sign-off; power states in "Release 1.1" of the run record | `make checks-eco` |
+
+The figures of this table come from `make signoff`'s ECO targets run by hand on the release
+build folder (commit b3e8b54), not from a clean clone. The 1.0 databases that the ECO starts
+from were not rebuilt in that session; their stage stamps matched the checkout's files.
 
 ## Targets and results
 
@@ -68,8 +113,15 @@ simulates the tiles under the block's workload.
 
 ## Known weaknesses
 
-- The tile's reset of its valid bits survives as a mutant. The bench cannot see it, because the
-  root clock gate runs the tile for the whole reset and the valid chain empties by itself.
+- The tile's reset of its valid bits survives as a mutant (sign-off mutants 92, 95 and 101,
+  `rst_n_q` held at 1). The bench cannot see it, because the root clock gate runs the tile for
+  the whole reset and the valid chain empties by itself.
+- Tile sign-off mutant 108 (`state_valid_q` held at 1) survives. The tile tells it apart only
+  when its `state_valid` input is 1 while its registered reset is low, and the top never drives
+  that: its stage-11 valid clears at the first edge under reset, one edge before the tile's reset
+  register falls. Otherwise the stage-13 registers reload the value they hold, so only the clock
+  gate's enable differs. Mutant 0 (`word_context[9].level[7]` held at 0) is now caught, since the
+  `gaps` run ends with a `LEVEL` of 160.
 - At the top, the mutant that loads `reset_hold` with bit 0 at 0 survives sign-off, so the tile
   gates stay open one cycle after the compute reset instead of two. The second edge loads only
   registers that are already at their reset value or load again before use, so no port shows it
@@ -87,10 +139,14 @@ simulates the tiles under the block's workload.
 - The tile outline (70.311 um) is not a multiple of the M5 pitch and the row height, so the
   mirrored north row sits 33 nm off the site grid to keep its pins on track.
 - Hold margins are thin: +2.5 ps at FF inside the tile and +3.6 ps at the top (release
-  run). Flat timing read one tile input (`u_tile_2/smp_data[21]`) 12.7 ps tighter in hold
-  at FF than the tile's view, which we have not explained. The skew stage therefore gives every
+  run). The tile's flow views, which the top's flow and sign-off read, are written with an
+  ideal clock edge and without derates, so they read hold at the tile inputs up to 12.8 ps
+  better than flat timing at FF (record "View findings"). The skew stage therefore gives every
   tile input 20 ps of hold on the views (75 hold buffers), and flat timing then reads +10.2 ps
-  from the top to the tiles at FF.
+  from the top to the tiles at FF. The hand-off views are now written with the tile gates' clock
+  transition and are at most 9.5 ps optimistic at FF. `flow/scripts/views.tcl` keeps the old
+  behaviour, because the frozen 1.0 build reads it, and it would also give a top view too
+  little `clk` insertion if one were written there. Both go with the next rebuild of the base.
 - The top's clock latency is 653.6 ps at SS (release run), because every register group
   and tile is delayed to the latest of them, and the taps along the row channel, where most of
   the top's wiring runs, come out 40 to 80 ps late on routed parasitics against the tree stage's
@@ -162,11 +218,15 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement and its early check, top synthesis and its early check, the tile's floorplan and scan targets, the scan shift simulation of the placed tile, the bad inputs of the project's checks that need only the placed tile, the four-state reset simulation and the tile gate release check |
+| `bash .ci/run` | the test command: model checks, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on the ECO's configuration (after `make eco-source` and the patched model's checks), the tile flow through placement and its early check, top synthesis and its early check, the tile's floorplan and scan targets, the scan shift simulation of the placed tile, the bad inputs of the project's checks that need only the placed tile, the four-state reset simulation and the tile gate release check |
 | `make bench bench-run` | build the bench and run its eleven runs on the RTL |
 | `make model-check` | model self-checks and byte-identical regeneration of the vectors |
 | `make eq_tile-place` | tile from RTL to the placed database in `build/eq_tile/` |
-| `make signoff` | both levels to GDS and the `signoff` command at each level, then the project's checks and their bad inputs on the final netlists |
+| `make signoff` | both levels to GDS and the `signoff` command at each level, the release 1.1 ECO and its sign-off, then the project's checks and their bad inputs on the final netlists, and `make checks-eco` |
+| `make eco-source` | release 1.1's sources: the patches in `eco/` applied to a copy in `build/eco/source`, with the vectors of the patched model |
+| `make eco-gds` | release 1.1's layout: patched synthesis, cones, the patch and repair stages on the 1.0 top's final database, final files and GDS in `build/romansh_eq_eco/` |
+| `make checks-eco` | the project's checks on release 1.1's final netlist, database, chains and patched sources |
+| `make handoff-eco` | release 1.1's hand-off views and power results in `build/handoff_eco/` |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at SS and FF (with `_early` models for min analysis), netlist, SPEF and the SDC of each mode; `HANDOFF_TILE_SOURCE` and `HANDOFF_TOP_SOURCE` pick the finals |
 | `make handoff-pins` | pin edges, supply pins and blockages of the top's LEF against the interface document; `make handoff-pins-bad` shows it failing with `dec_valid` moved south |
 | `make handoff-liberty` | the top's Liberty against flat timing of the same netlists at SS and FF, port by port |
@@ -180,3 +240,12 @@ count. `THREADS` sets the threads of sign-off, the bench, the checks and the han
 (default 4, 8 in CI). The top runs three
 stages after detailed routing, `romansh_eq-eco`, `romansh_eq-fix` and `romansh_eq-skew`, ahead
 of `romansh_eq-final`.
+The release 1.1 stages run at 8 threads (patch) and 14 (repair), pinned in `eco/eco.mk`.
+
+CI builds no layout beyond the tile's placement and the top's synthesis. It leaves to
+`make signoff` the routing of both levels, the ECO's layout stages, every sign-off check that
+reads a layout (equivalence, `[frozen]`, timing, DRC, LVS, power and drop at both levels and on
+the ECO), gate simulation, the scan shift simulation of the top, flat timing, the power states
+and the checks on the final netlists. CI took about 13 minutes at 4 threads before release 1.1
+added the ECO's function run, which took about 6 minutes at 2 threads in this session. CI was
+not run on the landed commit in this session.

@@ -66,6 +66,27 @@ DRC markers in the rules that the platform's stock cells break as well are not j
 top's power counts each tile at its sign-off figure, as explained under "Power results".
 
 
+Release 1.1
+===========
+
+Release 1.1 adds the histogram hold (``CONTROL`` bit 3, ``ID`` version 8'h02; specification,
+section "Histogram hold"). It was made as a functional ECO on the routed top of release 1.0, so
+the outline, the pins and their order, the power grid, the tiles and every cell of the 1.0 top
+stay where they were (sign-off ``[frozen]`` passed: no cell moved, removed or resized). The ECO
+added 318 cells: 205 gates of the patched logic, 105 buffers where it taps frozen registers and
+SRAM outputs, the two new registers, one clock gate and repair buffers. Both new registers are
+scan flops and join the ``clk`` chains 2 and 5, ahead of ``u_histogram.g_ram[0].u_ram.address[5]``
+and ``u_lms.half_sum[1][56]``, so those chains are one flop longer than in release 1.0 (3,688
+flops through the tiles). The scan ports and the shift procedure are unchanged.
+
+Release 1.1 is not signed off. Its sign-off (record "ECO, histogram hold") passed equivalence with
+the patched RTL, DRC, LVS and hold at every corner, and missed setup at SS by 137.3 ps on ten
+register-port and tile-gate paths, and the slew limit on 21 pins. Its hand-off views
+(``make handoff-eco``, in ``build/handoff_eco/``) are built from that layout, so their ``clk``
+arcs to the register port's read data carry the miss. A chip should keep integrating with the
+views of release 1.0 until release 1.1 is signed off; the LEF and the pins of both are the same.
+
+
 Hand-off files
 ==============
 

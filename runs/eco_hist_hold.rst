@@ -148,7 +148,12 @@ drop (1.38%, an estimate), power (144.8 mW, an estimate), gate simulation, the b
 
 ``make checks-eco`` on the same layout: reset-xcheck, tile-gate-release, check-targets (chains of
 3,687 and 3,688 flops on ``clk``, the new registers in chains 2 and 5), gating share, SLVT share
-(3.47%) and scan shift passed. Flat timing failed setup at SS by the same -137.3 ps.
+(3.47%), scan shift and the power states passed. Idle power came to 5.6% and partial load to
+76.6% of full load (77.5% with 2 mW for each SRAM, an estimate), the same as release 1.0. Flat
+timing failed setup in func at SS by the same -137.3 ps on the same 10 endpoints and passed the
+other five mode and corner pairs. ``make handoff-eco`` wrote release 1.1's views: the LEF equals
+release 1.0's byte for byte, ``handoff-pins`` passed (north 97, south 338, west 101 pins) and
+``handoff-liberty`` passed within 5 ps at SS and FF.
 
 Stages
 ------

@@ -60,7 +60,7 @@ that the routed extraction read up to 140 ps slower.
 | IR drop, top | at most 2.5% | 1.38% (estimate); power 144.8 mW at TT (estimate) | ECO sign-off |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100%, branches 98.8%; 29 of 30, 17 of 20 | ECO sign-off |
 | Scan chains | every chain shifts | top chains of 3,687 (one) and 3,688 (seven) flops on `clk` and 84 on `cfg_clk`, the new registers in chains 2 and 5 | `make checks-eco` |
-| Project checks | pass | reset-xcheck, tile-gate-release, check-targets, gating share, SLVT share (3.47%) and scan shift pass; flat timing fails setup as the sign-off; power states in "Release 1.1" of the run record | `make checks-eco` |
+| Project checks | pass | reset-xcheck, tile-gate-release, check-targets, gating share, SLVT share (3.47%), scan shift and power states (idle 5.6%, partial load 76.6% of full load) pass; flat timing fails setup at SS as the sign-off does and passes every other mode and corner | `make checks-eco` |
 
 The figures of this table come from `make signoff`'s ECO targets run by hand on the release
 build folder (commit b3e8b54), not from a clean clone. The 1.0 databases that the ECO starts

@@ -247,5 +247,5 @@ CI builds no layout beyond the tile's placement and the top's synthesis. It leav
 reads a layout (equivalence, `[frozen]`, timing, DRC, LVS, power and drop at both levels and on
 the ECO), gate simulation, the scan shift simulation of the top, flat timing, the power states
 and the checks on the final netlists. CI took about 13 minutes at 4 threads before release 1.1
-added the ECO's function run, which took about 6 minutes at 2 threads in this session. CI was
-not run on the landed commit in this session.
+added the ECO's function run. `.ci/run` at 4 threads with an empty HOME on a fresh clone of
+commit dc59936 gave 16 passed, 0 failed (the ECO's function run took 11 minutes of it).

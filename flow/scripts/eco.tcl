@@ -37,6 +37,16 @@ foreach net [$block getNets] {
   }
 }
 
+# clock routing rules
+# The tree's nets lose their non-default rule (double spacing), which leaves their wires as they
+# are. With it the router found no legal way into the clock buffers' pins beside the rails
+# among finished routes and stood at 1,050 markers (record "Release 1.1").
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # parasitics as routed
 extract_corners $build/6_eco_routed.spef
 set before [corner_figures]

@@ -40,11 +40,19 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# slew and capacitance
+# insert_buffer and repair_design legalize with the detailed placer, which must run first.
+detailed_placement
+# The fix stage's sizing moves cells, and a net that it routes again can come out longer than the
+# net that its own slew repair saw. One (70 um to ten loads) reached 351 ps at SS in run
+# release_1_1, so the fixed extraction is repaired here as well.
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/6_skew_electrical.rpt
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+
 # clock buffers ahead of late endpoints
 # A register whose input misses setup gets clock buffers on its own clock pin, one at a time, as
 # long as the paths it launches keep the setup margin and its input keeps the hold margin at FF.
 # Wire delay on the routed paths into these registers is what sizing could not remove.
-detailed_placement
 set skewed 0
 # Path objects do not survive a netlist change, so the endpoints are named first.
 set endpoint_names [lmap path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
@@ -82,20 +90,33 @@ set tile_inputs {}
 foreach path [find_timing_paths -path_delay min -slack_max $tile_input_hold_margin -group_path_count 5000 \
     -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin direction] eq "input" && [[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} {
+  set master [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName]
+  if {[get_property $pin direction] eq "input" && $master in $synth_blackboxes} {
     lappend tile_inputs [get_full_name $pin]
   }
 }
+
+# Only the tiles' inputs get this margin, since it stands for their views. A buffer that takes an
+# input's setup below the setup margin is taken out again, so the input keeps the hold it has
+# rather than miss setup. In run release_1_1 an SRAM input kept such a buffer and missed setup by
+# 12.1 ps.
 set tile_hold_buffers 0
+set unbuffered {}
 foreach pin_name $tile_inputs {
   set pin [get_pins $pin_name]
   for {set count 0} {$count < 3 && [get_property $pin slack_min] < $tile_input_hold_margin} {incr count} {
     insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name tile_hold -net_name tile_hold_net
-    incr tile_hold_buffers
     if {[get_property $pin slack_max] < $eco_setup_margin} {
-      puts "skew: $pin_name stops at [expr {$count + 1}] hold buffers on its setup"
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      if {[llength $buffer] != 1 || ![string match tile_hold* [get_full_name $buffer]]} {
+        error "skew: no hold buffer drives $pin_name"
+      }
+      remove_buffers $buffer
+      lappend unbuffered $pin_name
+      puts "skew: $pin_name stops at $count hold buffers on its setup"
       break
     }
+    incr tile_hold_buffers
   }
 }
 puts "skew: [llength $tile_inputs] tile inputs under $tile_input_hold_margin ps of hold, $tile_hold_buffers hold buffers"
@@ -116,7 +137,12 @@ foreach inst [$block getInsts] {
 }
 
 # changed nets
+# The net of an input whose hold buffer was taken out again is routed again as well.
 set changed {}
+foreach pin_name $unbuffered {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  dict set changed [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {

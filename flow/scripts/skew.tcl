@@ -53,11 +53,25 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 # A register whose input misses setup gets clock buffers on its own clock pin, one at a time, as
 # long as the paths it launches keep the setup margin and its input keeps the hold margin at FF.
 # Wire delay on the routed paths into these registers is what sizing could not remove.
+# Paths launched in a tile read about 11 ps worse in flat timing than on the tile's view
+# (u_tile_2/cand_out[30] to u_map_compose.prefix[2][10] in run release_1_1: +7.4 ps on the
+# views, -3.2 ps flat), so their endpoints keep a larger margin.
+set tile_output_setup_margin 15.0
 set skewed 0
 # Path objects do not survive a netlist change, so the endpoints are named first.
-set endpoint_names [lmap path [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
-  -group_path_count 100 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
-foreach endpoint_name $endpoint_names {
+set endpoint_margins {}
+foreach path [find_timing_paths -path_delay max -slack_max $tile_output_setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set margin $eco_setup_margin
+  set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$start_cell ne "" && [[[sta::sta_to_db_inst $start_cell] getMaster] getName] in $synth_blackboxes} {
+    set margin $tile_output_setup_margin
+  }
+  if {[get_property $path slack] < $margin} {
+    dict set endpoint_margins [get_full_name [get_property $path endpoint]] $margin
+  }
+}
+dict for {endpoint_name margin} $endpoint_margins {
   set endpoint [get_pins $endpoint_name]
   set register [get_cells -quiet -of_objects $endpoint]
   if {$register eq "" || [get_full_name $endpoint] ne "[get_full_name $register]/D"} {
@@ -65,7 +79,7 @@ foreach endpoint_name $endpoint_names {
     continue
   }
   set clock_pin [get_pins [get_full_name $register]/CLK]
-  for {set count 0} {$count < 4 && [get_property $endpoint slack_max] < $eco_setup_margin} {incr count} {
+  for {set count 0} {$count < 4 && [get_property $endpoint slack_max] < $margin} {incr count} {
     insert_buffer -load_pins $clock_pin -buffer_cell $clock_buffer -buffer_name skew_buffer -net_name skew_clock
     set launched [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction==output"] {
       get_property $pin slack_max}]]

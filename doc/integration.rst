@@ -78,12 +78,20 @@ the same places as release 1.0, compared shape by shape. The two new registers a
 on ``clk`` and join the chains that the flow stitches by location, so the chain lengths in the
 section "Scan" change by a flop or two.
 
-Release 1.1 is not signed off. Its tile is release 1.0's, signed off again, but the top's
-layout is not finished, so no view of release 1.1's top exists yet and a chip integrates with
-the views of release 1.0 below.
+Release 1.1 is signed off. Its tile is release 1.0's, rebuilt and signed off again, and the
+top's layout of commit d4ba01c gave SIGNOFF PASS under the release bars with +4.1 ps of setup
+at SS and +1.0 ps of hold at FF. ``make handoff handoff-pins handoff-liberty`` then built the
+hand-off views of release 1.1 from the final databases of that build. The pin check passed (north
+97, south 338, west 101 pins), and the top's Liberty models lie within 1.9 ps of flat timing at
+SS and 1.1 ps at FF.
 
-Every figure below is from the release 1.0 layout. The ports, their budgets and the power grid
-did not change.
+For release 1.1 the chip's clock tree must allow for a mean ``clk`` arrival at the top's port
+registers of 673.1 ps at SS and 415.2 ps at FF, and a mean ``cfg_clk`` arrival of 197.2 and
+113.3 ps (sign-off's port skew check). The section "Clocks" explains their use with release
+1.0's figures, and its model insertion ranges are release 1.0's as well.
+
+Every figure below is from the release 1.0 layout unless it names release 1.1. The ports, their
+budgets and the power grid did not change.
 
 
 Hand-off files
@@ -141,7 +149,8 @@ Outline and placement
 
    The routed ``eq_tile``, 70.311 um square: placed cells in grey (fill, decap and tap cells left
    out), M4 wires in teal, M5 wires and supply straps in orange. Drawn from the tile's final
-   database of the release 1.0 build by ``make pictures`` (``flow/scripts/picture.py``).
+   database of the release 1.1 build, which is release 1.0's, by ``make pictures``
+   (``flow/scripts/picture.py``).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +308,7 @@ with is 27 ps for setup and 8 ps for hold.
    Clock distribution of ``romansh_eq`` over its floorplan: the trunk from the ``clk`` pin up the
    spine and along the strips and the row channel (blue), its 32 taps (orange) and the twelve
    tile gates with their balance buffers (red). Drawn from the top's final database of the
-   release 1.0 build by ``make pictures`` (``flow/scripts/clock_picture.tcl`` and
+   release 1.1 build by ``make pictures`` (``flow/scripts/clock_picture.tcl`` and
    ``flow/scripts/picture.py``). The register trees below the taps are left out.
 
 Inside, ``clk`` drives the top's registers through a tree that delays them to meet the tiles'
@@ -563,11 +572,11 @@ enable of every clock gate, so gated flops shift as well.
      - Clock
      - Length (flops)
      - Path
-   * - 0, 2, 5
+   * - 0
      - ``clk``
      - 3,687
      - ``scan_in[m]``, tile chains 6m to 6m+5, the top's flops, ``scan_out[m]``
-   * - 1, 3, 4, 6, 7
+   * - 1 to 7
      - ``clk``
      - 3,688
      - as above
@@ -577,10 +586,9 @@ enable of every clock gate, so gated flops shift as well.
      - the register port's flops
 
 Tile chain 4t + j is chain j of tile t. Each tile has four chains of 573 flops. The lengths are
-those that ``make check-targets`` counts on the placed layouts of ``top_fourth_route``, and the
-scan shift simulation of its final netlists (``make scan-shift``) found the same lengths and
-passed on every chain. Chains 0, 2 and 5 invert an odd number of times from end to end, the
-others an even number.
+those that ``make check-targets`` counts on the placed layouts of release 1.1, and the scan shift
+simulation of its final netlists (``make scan-shift``) found the same lengths and passed on every
+chain. Chain 0 inverts an odd number of times from end to end, the others an even number.
 
 ``scan_en`` must be stable at every shift clock edge. Raise it at least one shift period (10 ns)
 before the first shift edge and lower it at least one shift period before the capture edge,

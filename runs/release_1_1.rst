@@ -107,7 +107,8 @@ spine (151 in the 25 by 15 um square at x 200, y 75) and beside the spine, and 4
 one clock balance buffer's net (``clock_balance11923``). The setup figure is read on those
 broken wires and says nothing about the design.
 
-We read the cause as the channel's fullness. At 15% derating the route stage packed the row
+We first took the channel's fullness for the cause, which the section "Clock routing rule"
+below shows to be wrong. At 15% derating the route stage packed the row
 channel to about 175 of its 200 M4 tracks and still routed clean, but the ECO stage then
 placed 170 buffers (113 for clock balance, 57 for hold), many of them in or beside the channel,
 and routed 763 nets again there. Its incremental global route runs with no derating at all,
@@ -142,19 +143,157 @@ buffers apart does not free the spot either, and the run was stopped. A second s
 without the stage's clock balance stopped in setup repair with GRT-0703 (no routed segment
 reaches a pin) before it reached the router.
 
-What stays open is how the ECO stage can add buffers to the full channel at all. The next
-runs should read the spot in the layout picture, count the free tracks around tap 11's pad
-chain after the route stage, and try the balance at the route stage only, with the ECO
-stage's balance replaced by useful skew on the few paths that need it, as the skew stage does.
+Clock routing rule
+------------------
+
+Sorting the 1,050 markers by the cell under each one showed that the channel's fullness was not
+the cause. 630 of them are M1 and M2 spacing to the supply rails at the ``A`` and ``Y`` pins of
+``BUFx12_ASAP7_75t_L`` clock buffers (22 more at clock gates' ``GCLK``), and 922 of the 1,375
+net names in the report are nets with the tree's non-default rule, double spacing, which the
+tree stage gives 365 nets. The route stage routes such nets from scratch and finds legal ways
+into these pins, but among finished routes the ECO stage's router did not.
+
+Two scratch reroutes of the unconverged database tested this, each at 7 threads. Both took the
+wires off the 633 nets named in the markers. One also dropped the rule from the 350 of them that
+had it and converged in seven passes (3,352, 303, 181, 7, 1, 1 and 0 markers). The other kept
+the rule, stood at 3,974 markers after its first pass and was stopped.
+
+Commit c5d5a92 drops the rule from every net at the start of the ECO stage. The wires already
+routed stay as they are, and the nets that the stages after routing route again get default
+spacing. The ECO stage then converged from the routed database at 14 threads::
+
+    markers after each pass: 2,158, 180, 105, 5, 2, 2, 0
+    6_eco: wns_ps -28.2 tns_ps -308.5 hold_ps 2.3 ... drc 0 changed_nets 763
+
+The stage added the same 113 balance and 57 hold buffers as before, so the stacked buffers of
+tap 11 route once the rule is gone.
+
+Fix and skew stages
+-------------------
+
+The fix stage added 11 slew repeaters and sized for setup, routed 90 nets again and converged
+(0 markers, setup +1.1 ps, hold +5.0 ps at FF on its extraction). The skew stage of commit
+c5d5a92 ended at -12.1 ps, and the first sign-off of that layout failed on two items::
+
+    fail slew/func/SS: 7 pins over; worst _13649_/A2 0.3513 ns (at most 0.32)
+    fail setup/func/SS: -0.012097 ns, u_histogram.g_ram[2].u_ram.u_macro/rd_out[20] to
+      u_histogram.g_ram[2].u_ram.u_macro/wd_in[29]
+
+The setup miss came from the skew stage itself. Its hold margin for the tiles' inputs took
+every hard macro as a tile, so an SRAM write-data pin got a ``tile_hold`` buffer. The loop then
+saw the pin's setup fall below its margin and stopped, but left the buffer in. The stage now
+gives the margin to the tiles' inputs only and takes out a buffer that breaks an input's setup.
+A scratch run of the stage with that change ended at -1.6 ps before routing and +3.6 ps on the
+final extraction.
+
+The slew miss is one net, 70 um from an ``AND3x2`` in the row channel to ten loads west of
+it. The fix stage's slew repair had seen it under 288 ps, but its setup sizing then resized and
+moved one of the loads, and the net, routed again, came out at 351 ps at its far end. Nothing
+after the fix stage looked at slew, so the skew stage now repairs slew and capacitance on its
+own extraction of the fixed database before it adds clock buffers. It found the seven pins and
+added one buffer.
+
+A run of the skew stage with both changes (commit 51e0b09) gave a final stage of +4.1 ps setup
+at SS and +4.4 ps hold at FF, and the top's sign-off passed on it. The project's flat timing
+then failed at SS::
+
+    tile_to_top          -3.8       44.8
+    RESULT FAIL setup -3.8 ps at 2 endpoints
+
+Both paths run from ``u_tile_2`` into ``u_map_compose.prefix[2]`` (bits 4 and 10). On the
+tile's views the two endpoints read +7.9 and +8.3 ps in the final database of the scratch run,
+which differs from this layout only by the one slew buffer, and the skew stage had left bit 10 at
++7.4 ps. So flat timing reads these paths about 11 ps worse than the views, which leave out the
+derate of the tile's own clock insertion. The
+skew stage now holds an endpoint whose worst path starts at a tile output to 15 ps of setup on
+the views instead of 5 ps (commit d4ba01c). It added 41 clock buffers in place of 30, and the
+endpoints that it worked on ended 15.2 to 35.1 ps positive before routing.
+
+Sign-off
+--------
+
+The layout of commit d4ba01c, run stage by stage in one build folder (route at d3a6eac, ECO and
+fix at c5d5a92, skew at d4ba01c, each stage rerun by ``make`` when its scripts changed)::
+
+    6_final: setup_slow_ps 4.1 hold_fast_ps 4.4 cells 20496 cell_area_um2 2912.9
+    SIGNOFF PASS romansh_eq: 30 passed (with --record)
+    SIGNOFF PASS romansh_eq: 31 passed (with --release)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup at SS
+     - +6.1 ps
+     - +4.1 ps (``pick_tile[13][0]`` to an SRAM address register)
+   * - hold at FF
+     - +3.6 ps
+     - +1.0 ps (``adc_data[307]`` to ``sample[307]``)
+   * - port skew, clock slew at TT
+     - 30.6 ps, 41.0 ps
+     - 27.4 ps, 43.6 ps
+   * - clock latency at SS
+     - 653.6 ps
+     - 673.1 ps
+   * - IR drop
+     - 1.38%
+     - 1.37%
+   * - top cells, cell area
+     - 20,428, 2,947.4 um2
+     - 20,496, 2,912.9 um2
+   * - wire length
+     - 425,863 um
+     - 405,904 um
+   * - power at TT (estimate)
+     - 144.7 mW
+     - 145.1 mW
+
+Flat timing of the final netlists passed in both modes at SS, TT and FF. At SS the worst setup
+is +4.0 ps inside the top and +4.9 ps from the tiles to the top, and at FF the worst hold is
++2.5 ps inside the tiles and +2.7 ps from the top to the tiles (release 1.0: +10.2 ps).
+``make -k checks checks-bad checks-bad-final`` with both final netlists then ran on the same
+build folder, and every check passed. Every bad input made its check fail, as it must.
+
+=====================  ===================================================================
+Check                  Result
+=====================  ===================================================================
+reset-xcheck           pass, no unknown control output in 483 clk and 452 cfg_clk cycles
+tile-gate-release      pass, 2 edges from e+2 on all 144 tile releases, 0 of 5,904 gate
+                       cycles differ from the planned enable
+check-targets          pass, tile at 62.10% at the floorplan, top channels 4.425 um and
+                       9.609 um, 9 chains
+gating-share           pass, 28,051 of 29,587 flops (94.81%)
+vt-share               pass, 9,199 of 286,488 cells SLVT (3.21%)
+scan-shift             pass, tile 4 chains of 573, top chain 0 of 3,687 and chains 1 to 7 of
+                       3,688 on clk (chain 0 inverts an odd number of times), one of 84 on
+                       cfg_clk
+flat-timing            pass in func and shift at SS, TT and FF, see above
+power-states           pass, idle 6.0% and partial load 76.6% of full load (77.5% with
+                       2 mW for each SRAM, an estimate), 99.8% of pins annotated
+checks-bad             pass, each of the 8 bad inputs failed its check
+checks-bad-final       pass, flat-timing-bad (2 inputs), power-states-bad-idle (idle read
+                       100.0% of full load) and power-states-bad-parasitics (12 gate outputs
+                       without parasitics)
+=====================  ===================================================================
+
+``make handoff handoff-pins handoff-pins-bad handoff-liberty`` built the hand-off views of
+this build. The pin check passed (north 97, south 338, west 101 pins) and failed on its bad
+input, and the top's Liberty models lie within 1.9 ps of flat timing at SS and 1.1 ps at FF::
+
+    decisions          clock to output, latest      194     820.9     822.7      -1.9 ...  dec_data[39] rise
+    PASS handoff-liberty: within 5.0 ps at SS
+    PASS handoff-liberty: within 5.0 ps at FF
+POWER_TEXT
 
 What was not done
 -----------------
 
-At the time of this record the top has no final database, so neither the top's sign-off nor the
-project checks that read final netlists (flat timing, scan shift of the top, power states,
-gating and Vt shares on the final netlists, the floorplan targets of the top) have run on
-release 1.1, and its hand-off views, power results and pictures were not made. The project
-checks that need only the RTL or the tile ran on this build and passed, and each bad input made
-its check fail (``make reset-xcheck tile-gate-release checks-bad`` with the tile's final
-netlist). The tile was signed off twice on its rebuilt layout, once with and once without the
-release bars, both SIGNOFF PASS with 28 checks passed.
+No clean clone has rebuilt release 1.1 from RTL. The layout was built stage by stage in one
+build folder, and each stage was rerun by ``make`` when its scripts changed, so the databases
+come from the scripts of commit d4ba01c, but the whole build was not repeated. The tile's sign-off
+was not run again after the record "Release 1.1" first gave it, since nothing that the tile reads
+changed. The DRC deck ran on 170 of the top's 850 windows, the windows that the sign-off command
+draws. The reroute probes of the section "Clock routing rule" ran on a script of their own that
+is not kept, and their figures are in ``runs/runs.csv`` as ``ndr_reroute_probe``.

@@ -70,3 +70,11 @@ release_1_1,romansh_eq,eco,157312f,-520.3,-7097.9,1.1,,1050,2882.2,20202,14 thre
 release_1_1,romansh_eq,fix,157312f,,,,,,,,stopped by hand three minutes in: it had started on the ECO database with 1050 markers
 release_1_1,romansh_eq,eco,f519414,,,,,,,,incremental global route derated at 15%; router at 3128 markers after its first pass as in every earlier run of the stage; stopped by hand
 eco_pad_probe,romansh_eq,eco,7f8385c,,,,,,,,scratch run of the ECO stage with the 113 new clock buffers padded by two sites each side; router at 3217 markers after pass 0 and 1133 after pass 1 (unpadded 3128 and about 1056); stopped by hand
+ndr_reroute_probe,romansh_eq,eco,157312f,,,,,0,,,scratch reroute of the 1050-marker ECO database at 7 threads: wires taken off the 633 nets named in markers and the tree's non-default rule dropped from the 350 of them that had it; 3352 303 181 7 1 1 0 markers in seven passes
+ndr_reroute_probe,romansh_eq,eco,157312f,,,,,,,,the same reroute with the rule kept; 3974 markers after the first pass; stopped by hand
+release_1_1,romansh_eq,eco,c5d5a92,-28.2,-308.5,2.3,,0,2882.2,20202,14 threads; the tree's non-default rule dropped from every net; 113 balance and 57 hold buffers; 763 nets routed again; markers 2158 180 105 5 2 2 0
+release_1_1,romansh_eq,fix,c5d5a92,1.1,0.0,5.0,,0,2885.6,20214,14 threads; 11 slew repeaters and sizing for setup; 90 nets routed again
+release_1_1,romansh_eq,skew,c5d5a92,-12.1,-12.1,4.4,,0,2910.5,20490,final extraction; 30 clock buffers; 234 tile-input hold buffers of which one on an SRAM write-data pin broke setup; sign-off failed on that setup miss and on 7 slew pins of one net (351 ps)
+skew_tile_inputs_probe,romansh_eq,skew,51e0b09,3.6,0.0,4.4,,0,2909.5,20476,scratch run with the tile-input part of 51e0b09 only (no slew repair): 220 hold buffers on 215 tile inputs; final extraction
+release_1_1,romansh_eq,skew,51e0b09,4.1,0.0,4.4,,0,2909.8,20477,final extraction; tile hold margin on tile inputs only and slew repair on the fixed extraction (1 buffer); 30 clock buffers and 220 tile-input hold buffers; sign-off PASS (setup +4.1 ps SS and hold +0.9 ps FF) but flat timing failed at SS by 3.8 ps from u_tile_2 into u_map_compose.prefix[2]
+release_1_1,romansh_eq,skew,d4ba01c,4.1,0.0,4.4,,0,2912.9,20496,final extraction; 15 ps setup margin for endpoints of paths launched in a tile; 41 clock buffers and 220 tile-input hold buffers; markers 554 to 0; sign-off PASS with --record and with --release (setup +4.1 ps SS and hold +1.0 ps FF); flat timing passed (tiles to top +4.9 ps at SS and top to tiles hold +2.7 ps at FF)

@@ -16,7 +16,7 @@ power.
 | Release | Commit | What it is | Status |
 |---|---|---|---|
 | 1.0 | a7a832f (build), documents to a937985 | both levels from RTL to GDS | **signed off**: SIGNOFF PASS under the release bars at both levels (record "Release 1.0") |
-| 1.1 | 7f8385c (sources and flow) | both levels laid out again from RTL with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), `dec_data` held through a compute reset, the row channel's snap bound and the SRAMs kept on `clk` registers | **not signed off**: tile signed off, the top's layout is not finished (see "Release 1.1" below) |
+| 1.1 | d4ba01c (build) | both levels laid out again from RTL with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), `dec_data` held through a compute reset, the row channel's snap bound and the SRAMs kept on `clk` registers | **signed off**: SIGNOFF PASS under the release bars at both levels (record "Release 1.1"), built stage by stage in one build folder and not rebuilt from a clean clone |
 
 Release 1.0 is rebuilt by `make` at commit a7a832f, where its RTL, bench, model and flow scripts
 stand. Release 1.1 was first made as a functional ECO on the routed top of 1.0 (commit b3e8b54,
@@ -37,36 +37,40 @@ that run are the release's as well.
 
 ### Release 1.1
 
-Release 1.1 is **not signed off**. Its sources are those of this checkout: the histogram
-hold in the RTL, model and bench, and `dec_data` and the tiles' state inputs loading only
-outside a compute reset (the bench's `reset_compute` run checks `dec_data` through eight
-minimum-length resets in continuous traffic and fails without the fix). Its flow keeps the row
-channel under 10 um for any tile height (`row_channel` 7.84 um, still 9.609 um with the
-70.311 um tile) and hangs the SRAM clocks only on registers of `clk`. The tile is release 1.0's,
-rebuilt and signed off again unchanged (SIGNOFF PASS under the release bars, 28 passed). The
-top's layout run needed the global-route derating cut to 15%, because at 25% the row channel ran
-out of tracks and the router sent the channel's clock trunk round through the south strip, and
-its stages after routing needed their DRT-1231 retry mended (record "Release 1.1").
+Release 1.1 is signed off. Its sources are those of this checkout: the histogram hold in the
+RTL, model and bench, and `dec_data` and the tiles' state inputs loading only outside a compute
+reset (the bench's `reset_compute` run checks `dec_data` through eight minimum-length resets in
+continuous traffic and fails without the fix). Its flow keeps the row channel under 10 um for any
+tile height (`row_channel` 7.84 um, still 9.609 um with the 70.311 um tile) and hangs the SRAM
+clocks only on registers of `clk`. The tile is release 1.0's, rebuilt unchanged and signed off
+again. `signoff run` gave SIGNOFF PASS for `signoff/eq_tile.toml` (28 passed) and for
+`signoff/romansh_eq.toml` (31 passed), both under the release bars, the top's on the layout of
+commit d4ba01c after a run with `--record` had renewed its figures in `runs/signoff.csv`.
+`signoff/pending` is empty. Every project check and bad input ran on the final netlists (see
+"Targets and results").
 
-The top's layout is not finished, so release 1.1 has no sign-off run at the top and no figures
-in the table below. Its route stage at commit d3a6eac routed clean (0 markers; -42.6 ps setup
-and -10.8 ps hold on global-route parasitics, release 1.0 -43.5 and -15.4 ps). The ECO stage
-that follows read -54.9 ps on the routed extraction, but its detailed routing stood at 1,050
-markers from its second pass on. The markers cluster along the spine's centre column, where the
-clock trunk's buffers stand, and in the row channel beside the spine, where the stage's 113
-clock balance and 57 hold buffers joined the route stage's. At the densest spot every marker
-names the stage's balance buffers or the register pad chain of one tap, on which they are
-stacked in the full channel. Derating the stage's incremental global route as the route stage
-does left the router's first pass at the same 3,128 markers, so that was not the cause, and the
-change was taken back. Padding the new clock buffers by two sites did not help either. The
-top's layout is therefore open, and until it is signed off a chip integrates release 1.0.
+The layout was built stage by stage in one build folder while the flow was being mended, each
+stage rerun by `make` when its scripts changed, so every database comes from the committed
+scripts of d4ba01c. No clean clone has rebuilt it from RTL. Four flow changes were needed
+after release 1.0 (record "Release 1.1"):
+
+- The top's global route runs at 15% derating, because at 25% the row channel ran out of
+  tracks and the router sent the channel's clock trunk round through the south strip.
+- The ECO stage drops the clock tree's non-default rule (double spacing) from every net before it
+  routes again. With the rule its router stood at 1,050 markers, 630 of them spacing to the rails
+  at clock buffer pins, and without it the stage converged to 0.
+- The skew stage gives its 20 ps hold margin to the tiles' inputs only, where it had also put a
+  buffer on an SRAM input that then missed setup by 12.1 ps, and it repairs slew on its own
+  extraction, since the fix stage's sizing had rerouted one net to 351 ps.
+- The skew stage holds endpoints of paths launched in a tile to 15 ps of setup on the views,
+  since flat timing read those paths about 11 ps worse and failed by 3.8 ps at SS.
 
 ## Targets and results
 
-Every figure is from the release run at commit a7a832f (record "Release 1.0", sign-off figures
-also in `runs/signoff.csv`), unless the Run column says otherwise. They are release 1.0's
-figures, since release 1.1 has none at the top yet. Figures that pass through
-the SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.
+Every figure is from release 1.1: the top's sign-off of commit d4ba01c (record "Release 1.1",
+figures also in `runs/signoff.csv`), the tile's sign-off of its rebuilt layout, and the project's
+checks on the final netlists of that build, unless the Run column says otherwise. Figures that
+pass through the SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -74,23 +78,23 @@ the SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.
 | Latency, sample input to decision register | at most 13 cycles | 11 | sign-off bench |
 | Tile setup, SS, 5% OCV, 27 ps | WNS >= 0 | +5.0 ps | tile sign-off |
 | Tile hold, every corner and mode | >= 0 | +2.5 ps (FF) | tile sign-off |
-| Top setup, SS | WNS >= 0 | +6.1 ps (TT +108.1 ps) | top sign-off |
-| Top hold, every corner and mode | >= 0 | +3.6 ps (FF) | top sign-off |
-| Flat timing across the hierarchy | met | met in both modes at SS, TT and FF: worst setup +0.2 ps at SS (tiles to top), worst hold +2.5 ps at FF (inside the tiles, the same as the tile alone), top to tiles +10.2 ps at FF | `make flat-timing` |
+| Top setup, SS | WNS >= 0 | +4.1 ps (TT +115.6 ps) | top sign-off |
+| Top hold, every corner and mode | >= 0 | +1.0 ps (FF, `adc_data[307]` to its sample register) | top sign-off |
+| Flat timing across the hierarchy | met | met in both modes at SS, TT and FF: worst setup +4.0 ps at SS (inside the top, tiles to top +4.9 ps), worst hold +2.5 ps at FF (inside the tiles, the same as the tile alone), top to tiles +2.7 ps at FF | `make flat-timing` |
 | Tile utilization at start | 62% | 62.1% of a 70.311 um square | `tile_taps10_place` (commit 4fe4197) |
 | Outlines | 4,944.0 and 82,290.0 um2 at most | 4,943.6 and 82,287.9 um2 | sign-off goals |
-| Cells | about 26,000 a tile and 326,000 in all (estimates of the requirements) | 22,166 a tile, 20,428 at the top, 286,420 in all | sign-off |
-| Flops behind clock gates | at least 90% | 94.81% of the block's 29,585 flops, counting the tiles' root gates | `make gating-share` |
-| SLVT share | at most 25% of cells | 3.47% of the block's 286,420 cells | `make vt-share` |
-| IR drop | 0.5% tile, 2.5% top | 0.45% tile, 1.38% top (estimate, 2 mW for each SRAM) | sign-off |
-| Top port skew, clock slew | 45.2 ps, 60 ps at TT | 30.6 ps, 41.0 ps (latency 653.6 ps at SS) | top sign-off |
+| Cells | about 26,000 a tile and 326,000 in all (estimates of the requirements) | 22,166 a tile, 20,496 at the top, 286,488 in all | sign-off, `make vt-share` |
+| Flops behind clock gates | at least 90% | 94.81% of the block's 29,587 flops, counting the tiles' root gates | `make gating-share` |
+| SLVT share | at most 25% of cells | 3.21% of the block's 286,488 cells | `make vt-share` |
+| IR drop | 0.5% tile, 2.5% top | 0.45% tile, 1.37% top (estimate, 2 mW for each SRAM) | sign-off |
+| Top port skew, clock slew | 45.2 ps, 60 ps at TT | 27.4 ps, 43.6 ps (latency 673.1 ps at SS) | top sign-off |
 | Slew and capacitance | 320 ps, Liberty | no pin over at either level | sign-off |
 | DRC, LVS | clean | 0 markers beyond the stock rules' (drc on 170 of the top's 850 windows and 36 of the tile's 64), LVS clean | sign-off |
-| Scan chains | every chain shifts end to end | tile 4 chains of 573, top 8 chains of 3,687 or 3,688 flops on `clk` (through the tiles' chains) and one of 84 on `cfg_clk`, all passing | `make scan-shift` |
-| Idle power | at most 15% of full load | 5.6% of standard-cell power | `make power-states` |
+| Scan chains | every chain shifts end to end | tile 4 chains of 573, top chain 0 of 3,687 and chains 1 to 7 of 3,688 flops on `clk` (through the tiles' chains) and one of 84 on `cfg_clk`, all passing | `make scan-shift` |
+| Idle power | at most 15% of full load | 6.0% of standard-cell power | `make power-states` |
 | Partial-load power | at most 80% of full load | 76.6% of standard-cell power, 77.5% with 2 mW for each SRAM (estimate) | `make power-states` |
-| Power, workload | | tile 8.93 mW, block 144.7 mW at TT (estimate) | sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100% at both levels, branches 100% (tile) and 98.8% (top); mutants 96.7% at both, control mutants 80% (tile) and 85% (top) | sign-off |
+| Power, workload | | tile 8.93 mW, block 145.1 mW at TT (estimate) | sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100% at both levels, branches 100% (tile) and 98.8% (top); mutants 100% (tile) and 96.7% (top), control mutants 80% (tile) and 85% (top) | sign-off |
 
 Power of the three states at TT comes from `make power-results` on the final netlists of the
 release build, with routed parasitics at both levels and activity from gate-level simulation of
@@ -134,25 +138,28 @@ simulates the tiles under the block's workload.
   the one that happened.
 - The tile outline (70.311 um) is not a multiple of the M5 pitch and the row height, so the
   mirrored north row sits 33 nm off the site grid to keep its pins on track.
-- Hold margins are thin: +2.5 ps at FF inside the tile and +3.6 ps at the top (release
-  run). The tile's flow views, which the top's flow and sign-off read, are written with an
-  ideal clock edge and without derates, so they read hold at the tile inputs up to 12.8 ps
-  better than flat timing at FF (record "View findings"). The skew stage therefore gives every
-  tile input 20 ps of hold on the views (75 hold buffers), and flat timing then reads +10.2 ps
-  from the top to the tiles at FF. The hand-off views are now written with the tile gates' clock
-  transition and are at most 9.5 ps optimistic at FF. `flow/scripts/views.tcl` keeps the old
-  behaviour, and it would also give a top view too little `clk` insertion if one were written
-  there. Release 1.1 was laid out with it unchanged, since its layout run took only the three
-  changes of that release, so the tile's flow views and the skew stage's 20 ps margin stand.
-- The top's clock latency is 653.6 ps at SS (release run), because every register group
+- Hold margins are thin: +2.5 ps at FF inside the tile and +1.0 ps at the top, at the input
+  `adc_data[307]` (release 1.1). The tile's flow views, which the top's flow and sign-off read,
+  are written with an ideal clock edge and without derates, so they read hold at the tile inputs
+  up to 12.8 ps better than flat timing at FF (record "View findings"). The skew stage therefore
+  gives every tile input 20 ps of hold on the views (220 hold buffers in release 1.1), and flat
+  timing then reads +2.7 ps from the top to the tiles at FF (`sample[43]` to
+  `u_tile_1/link_out[15]`), against +10.2 ps in release 1.0. The hand-off views of release 1.0
+  are written with the tile gates' clock transition and are at most 9.5 ps optimistic at FF.
+  `flow/scripts/views.tcl` keeps the old behaviour, and it would also give a top view too little
+  `clk` insertion if one were written there. Release 1.1 was laid out with it unchanged, so the
+  tile's flow views and the skew stage's 20 ps margin stand.
+- The top's clock latency is 673.1 ps at SS (release 1.1), because every register group
   and tile is delayed to the latest of them, and the taps along the row channel, where most of
   the top's wiring runs, come out 40 to 80 ps late on routed parasitics against the tree stage's
   estimate (record "Top, third route").
 - The top closes through three stages after detailed routing (ECO, fix and skew), each with a
   detailed route of the whole die. Setup repair on estimated nets lost up to 26 ps against the
-  next extraction in both the ECO and the fix stage, so the last three registers were closed
-  with useful skew (4 clock buffers), and the skew stage adds hold buffers at the tile inputs
-  for flat timing.
+  next extraction in both the ECO and the fix stage, so the last registers are closed with useful
+  skew (41 clock buffers in release 1.1). Endpoints of paths launched in a tile are held to 15 ps
+  on the views there, because flat timing reads those paths about 11 ps worse, and the stage adds
+  hold buffers at the tile inputs for flat timing. The nets that these stages route again have
+  default spacing, since the ECO stage drops the tree's non-default rule (see "Release 1.1").
 - The sign-off mutants leave two survivors on the tile gates at the top, the compute reset term
   of every gate and one gate's enable register held at 1. Both keep the tiles clocked and change
   only power. `make tile-gate-release` fails on the first (`gate_open_always.sed` in
@@ -178,19 +185,19 @@ simulates the tiles under the block's workload.
 - The tile outline is derived in every run from `core_utilization 62`, which gives the frozen
   70.311 um square for the frozen netlist. The die-area goal catches a larger outline only, and
   nothing catches a smaller one.
-
 - The top's row channel is full. At the stock 25% global-route derating the router detoured the
   channel's clock trunk through the south strip, and at 15% the channel's busiest cut takes
-  about 175 of its 200 M4 tracks, so every buffer that the stages after routing add there
-  competes for the last tracks (record "Release 1.1").
+  about 175 of its 200 M4 tracks (record "Release 1.1"). Even so, one trunk net west of the spine
+  still runs down over the south row and back, which the clock picture in the integration notes
+  shows near x = 120 to 150 um.
 - The ECO's procedure file (`flow/scripts/eco_procs.tcl`, run at d214a66) still looks for the
   DRT-1231 pin in the router's error message, which carries only the code, so its retry would
   not work either.
 - The flow was frozen for the release build, and these findings of the pre-release read-through
   were left in it. The ECO, fix and skew stages each carry their own copy of the extraction and
-  reroute steps, and the skew stage's copy lacks the retry after the router's DRT-1231 stop that
-  the other two have. The fix and skew stages keep some settings in their scripts (the slew
-  limit, the repeater cell, the 30 um sharing distance and the 20 ps tile-input hold margin),
+  reroute steps. The fix and skew stages keep some settings in their scripts (the slew
+  limit, the repeater cell, the 30 um sharing distance, the 20 ps tile-input hold margin and the
+  15 ps tile-output setup margin),
   and the stage summary line clips a positive WNS to zero. The tile's hold repair margin of
   6 ps rests on a figure that our flat timing has never shown.
 

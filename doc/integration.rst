@@ -88,7 +88,9 @@ SS and 1.1 ps at FF.
 For release 1.1 the chip's clock tree must allow for a mean ``clk`` arrival at the top's port
 registers of 673.1 ps at SS and 415.2 ps at FF, and a mean ``cfg_clk`` arrival of 197.2 and
 113.3 ps (sign-off's port skew check). The section "Clocks" explains their use with release
-1.0's figures, and its model insertion ranges are release 1.0's as well.
+1.0's figures, and its model insertion ranges are release 1.0's as well. ``make power-results`` on the
+release 1.1 build gave 193.9 mW at full load, 19.2 mW idle and 150.4 mW at partial load at TT,
+each with 8 mW for the four SRAMs (estimates).
 
 Every figure below is from the release 1.0 layout unless it names release 1.1. The ports, their
 budgets and the power grid did not change.

@@ -285,7 +285,13 @@ input, and the top's Liberty models lie within 1.9 ps of flat timing at SS and 1
     decisions          clock to output, latest      194     820.9     822.7      -1.9 ...  dec_data[39] rise
     PASS handoff-liberty: within 5.0 ps at SS
     PASS handoff-liberty: within 5.0 ps at FF
-POWER_TEXT
+``make power-results`` on the same build gave, at TT with 948,747 of 950,239 leaf pins
+annotated::
+
+    state         run        cells mW  internal switching   leakage  SRAMs mW  total mW  tile mW
+    full load     workload    185.927   119.220    66.238     0.469     8.000   193.927   13.736
+    idle          idle         11.204     8.598     1.979     0.627     8.000    19.204    0.048
+    partial load  partial     142.380    91.842    50.018     0.520     8.000   150.380   10.121
 
 What was not done
 -----------------

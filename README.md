@@ -46,8 +46,9 @@ clocks only on registers of `clk`. The tile is release 1.0's, rebuilt unchanged 
 again. `signoff run` gave SIGNOFF PASS for `signoff/eq_tile.toml` (28 passed) and for
 `signoff/romansh_eq.toml` (31 passed), both under the release bars, the top's on the layout of
 commit d4ba01c after a run with `--record` had renewed its figures in `runs/signoff.csv`.
-`signoff/pending` is empty. Every project check and bad input ran on the final netlists (see
-"Targets and results").
+`signoff/pending` is empty. Every project check passed on the final netlists and every bad input
+failed its check, and `make handoff handoff-pins handoff-liberty power-results` passed on the
+same build (see "Targets and results" and record "Release 1.1").
 
 The layout was built stage by stage in one build folder while the flow was being mended, each
 stage rerun by `make` when its scripts changed, so every database comes from the committed
@@ -97,17 +98,18 @@ pass through the SRAMs rest on the typical-only `fakeram7_256x32` model and are 
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100% at both levels, branches 100% (tile) and 98.8% (top); mutants 100% (tile) and 96.7% (top), control mutants 80% (tile) and 85% (top) | sign-off |
 
 Power of the three states at TT comes from `make power-results` on the final netlists of the
-release build, with routed parasitics at both levels and activity from gate-level simulation of
-the bench runs. Its power-state check passed with 950,614 pins annotated. Each SRAM counts 2 mW,
-so the block totals are estimates. The tile column is the mean of the twelve tiles.
+release 1.1 build, with routed parasitics at both levels and activity from gate-level simulation
+of the bench runs. Its power-state check passed with 948,747 of 950,239 leaf pins annotated. Each
+SRAM counts 2 mW, so the block totals are estimates. The tile column is the mean of the twelve
+tiles.
 
 | State | Bench run | Internal mW | Switching mW | Leakage mW | Cells mW | SRAMs mW | Block mW | Tile mW |
 |---|---|---|---|---|---|---|---|---|
-| full load | `workload` | 118.84 | 66.45 | 0.477 | 185.76 | 8.0 | 193.76 | 13.734 |
-| idle | `idle` | 7.86 | 1.89 | 0.642 | 10.39 | 8.0 | 18.39 | 0.048 |
-| partial load | `partial` | 91.47 | 50.23 | 0.529 | 142.22 | 8.0 | 150.22 | 10.119 |
+| full load | `workload` | 119.22 | 66.24 | 0.469 | 185.93 | 8.0 | 193.93 | 13.736 |
+| idle | `idle` | 8.60 | 1.98 | 0.627 | 11.20 | 8.0 | 19.20 | 0.048 |
+| partial load | `partial` | 91.84 | 50.02 | 0.520 | 142.38 | 8.0 | 150.38 | 10.121 |
 
-The sign-off command reports 144.7 mW for the block at full load because it counts every tile
+The sign-off command reports 145.1 mW for the block at full load because it counts every tile
 at the 8.93 mW of the tile's sign-off workload, as its note says, where the table above
 simulates the tiles under the block's workload.
 
@@ -253,5 +255,6 @@ CI builds no layout beyond the tile's placement and the top's synthesis. It leav
 `make signoff` the routing of both levels, every sign-off check that reads a layout
 (equivalence, timing, DRC, LVS, power and drop at both levels), gate simulation, the scan shift
 simulation of the top, flat timing, the power states and the checks on the final netlists.
-`.ci/run` at 8 threads with an empty HOME on a fresh clone of commit b3c6a8e gave 13 passed,
-0 failed in 14.5 minutes. Later commits change only the README.
+`.ci/run` at 8 threads with an empty HOME on a fresh clone of commit d4ba01c gave 13 passed,
+0 failed in 14 minutes, while other runs shared the machine. Later commits change only
+documents and run records.

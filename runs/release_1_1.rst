@@ -298,7 +298,8 @@ What was not done
 
 No clean clone has rebuilt release 1.1 from RTL. The layout was built stage by stage in one
 build folder, and each stage was rerun by ``make`` when its scripts changed, so the databases
-come from the scripts of commit d4ba01c, but the whole build was not repeated. The tile's sign-off
+come from the scripts of commit d4ba01c (``make romansh_eq-gds eq_tile-views`` at commit 7d24504
+found every stage of both levels up to date), but the whole build was not repeated. The tile's sign-off
 was not run again after the record "Release 1.1" first gave it, since nothing that the tile reads
 changed. The DRC deck ran on 170 of the top's 850 windows, the windows that the sign-off command
 draws. The reroute probes of the section "Clock routing rule" ran on a script of their own that

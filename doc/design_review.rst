@@ -14,7 +14,7 @@ way against the requirements alone (R3-1 to R3-12). Release 1.1 adds the histogr
 hold, and its plan (specification, section "Histogram hold", and the register map and request
 rules of the interface) was reviewed once more against the requirements alone (R4-1 to R4-9).
 The runs named below are the testbench runs (``+test=NAME``) and the flow and sign-off runs of
-the two levels. The hold's runs are those of the release 1.1 bench (``make eco-source``).
+the two levels.
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +242,8 @@ the two levels. The hold's runs are those of the release 1.1 bench (``make eco-s
      - A compute reset with a writing update in flight: the plan did not say whether its
        write two edges later happens.
      - serious
-     - An update whose write edge falls at or after the first edge under reset writes
-       nothing, and a held update never writes.
+     - An update whose write edge is the first edge under reset still writes its count,
+       one whose write edge falls later writes nothing, and a held update never writes.
      - reset_compute (operations in flight at a compute reset), hold (compute reset in held
        traffic)
    * - R4-6

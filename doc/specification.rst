@@ -912,10 +912,12 @@ figures of run B of record "Tile hold budgets". At the floorplan the outline hol
 tile, with its tree and repair buffers, fills 66.1% of the core. A tile has 406 signal pins with
 10 taps, about 1.4 per um of its 281 um edge.
 
-The RTL was frozen at commit ef0bb70. It changed once after that, at commit 5505284, where
-the top registers the tile gates' enable beside each gate (section "Clocking"), since the
-top's sign-off had found the enable's path across the die 120.9 ps short (record "Top,
-second route"). The tile's RTL is unchanged since the freeze. The scan-inserted tile
+The RTL was frozen at commit ef0bb70. The top's RTL changed twice after that. At commit
+5505284 the top registers the tile gates' enable beside each gate (section "Clocking"), since
+the top's sign-off had found the enable's path across the die 120.9 ps short (record "Top,
+second route"). At commit 1d11875, for release 1.1, it gained the histogram hold (section
+"Histogram hold"), and ``dec_data`` and the tiles' state inputs load only outside a compute
+reset. The tile's RTL is unchanged since the freeze. The scan-inserted tile
 netlist of that RTL (2,880 um2 at the floorplan) gives a core of 68.15 um square at 62%, so
 the tile outline is 70.311 um square with its 1.08 um margins. The die that follows from it,
 with the spine, channels and margins above, is 497.18 by 165.51 um.

@@ -76,7 +76,9 @@ foreach corner $corners {
 # Slew and capacitance first, with a margin for the estimated nets (eco_electrical_margin).
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 source_hook eco_clock
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $place_repair_passes
+# Setup repair removes no buffer. Removing one merges its two nets' routes, and on a routed
+# database without guides to every pin that stopped the stage at its first move (GRT-0703).
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $place_repair_passes -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # Cells that repair did not touch are locked, so that legalization moves only new and resized ones.

@@ -78,9 +78,12 @@ the same places as release 1.0, compared shape by shape. The two new registers a
 on ``clk`` and join the chains that the flow stitches by location, so the chain lengths in the
 section "Scan" change by a flop or two.
 
-Release 1.1 is signed off. Its tile is release 1.0's, rebuilt and signed off again, and the
-top's layout of commit d4ba01c gave SIGNOFF PASS under the release bars with +4.1 ps of setup
-at SS and +1.0 ps of hold at FF. ``make handoff handoff-pins handoff-liberty`` then built the
+Release 1.1 is not signed off: no ``make signoff`` from a clean checkout has passed for it
+yet. Until one does, release 1.0's hand-off views are the signed-off ones, and the views below
+serve a chip's floorplan and first timing only, since their timing figures are not final. Its
+tile is release 1.0's, rebuilt and signed off again, and the top's layout of commit d4ba01c,
+built stage by stage in one build folder, gave SIGNOFF PASS under the release bars with +4.1 ps
+of setup at SS and +1.0 ps of hold at FF. ``make handoff handoff-pins handoff-liberty`` then built the
 hand-off views of release 1.1 from the final databases of that build. The pin check passed (north
 97, south 338, west 101 pins), and the top's Liberty models lie within 1.9 ps of flat timing at
 SS and 1.1 ps at FF.

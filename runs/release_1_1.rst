@@ -293,13 +293,48 @@ annotated::
     idle          idle         11.204     8.598     1.979     0.627     8.000    19.204    0.048
     partial load  partial     142.380    91.842    50.018     0.520     8.000   150.380   10.121
 
+Clean build
+-----------
+
+The requirements sign a design off on one ``make signoff`` from a clean checkout.
+``make signoff THREADS=12 SIGNOFF_OPTIONS=--release`` on a clean clone of commit 7058d85, with an
+empty build folder, rebuilt the tile file for file: its stage summaries, synthesized and final
+netlists, DEF, Liberty views and LEF equal those of the stage-by-stage build, and its sign-off
+passed again (28 passed). The top's stage summaries equal those of that build up to the clock
+tree. Its route stage did not: the global route took one more iteration (extra iteration 10 of
+50), and the clock's latest register group came out at 636.7 ps before balance, against
+677.1 ps in the stage-by-stage build. The clean run's global route read -107.0 ps of setup,
+-31.6 ps of hold and 636.7 ps, the figures of the probe at 15% derating in the section "Global
+route of the top", while the stage-by-stage route stage had read -143.4 ps, -67.4 ps and
+677.1 ps from a tree database with the same stage summary. What made that stage differ was not
+found::
+
+    clean:        6_route: wns_ps -38.5 tns_ps -739.1 hold_ps -15.3 cells 19440 ... drc 0
+    stage-built:  6_route: wns_ps -42.6 tns_ps -265.2 hold_ps -10.8 cells 19826 ... drc 0
+
+The ECO stage then balanced the clock with 100 buffers and stopped at the first move of its
+setup repair, a buffer removal, which merges two nets' routes::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 79 GRT-0703
+
+Commit 39d9a6d runs that repair with ``-skip_buffer_removal``. A scratch run of the stage with
+that change, on the clean clone's routed database, passed the repair (setup -63.2 to +5.1 ps
+before routing, 296 hold buffers, 1,174 nets routed again) and converged to 0 markers::
+
+    6_eco: wns_ps -36.9 tns_ps -153.5 hold_ps 4.3 cells 19977 ... drc 0 changed_nets 1174
+
+A clean run of commit 39d9a6d was started with ``SIGNOFF_OPTIONS=--record``, since its figures
+will differ from those in ``runs/signoff.csv`` by more than the record check allows.
+
 What was not done
 -----------------
 
-No clean clone has rebuilt release 1.1 from RTL. The layout was built stage by stage in one
-build folder, and each stage was rerun by ``make`` when its scripts changed, so the databases
-come from the scripts of commit d4ba01c (``make romansh_eq-gds eq_tile-views`` at commit 7d24504
-found every stage of both levels up to date), but the whole build was not repeated. The tile's sign-off
+No ``make signoff`` from a clean checkout has passed for release 1.1 (section "Clean build").
+The layout of record was built stage by stage in one build folder, and each stage was rerun by
+``make`` when its scripts changed (``make romansh_eq-gds eq_tile-views`` at commit 7d24504 found
+every stage of both levels up to date), but its route stage does not repeat from the tree
+database. The tile's sign-off
 was not run again after the record "Release 1.1" first gave it, since nothing that the tile reads
 changed. The DRC deck ran on 170 of the top's 850 windows, the windows that the sign-off command
 draws. The reroute probes of the section "Clock routing rule" ran on a script of their own that

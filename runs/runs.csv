@@ -78,3 +78,6 @@ release_1_1,romansh_eq,skew,c5d5a92,-12.1,-12.1,4.4,,0,2910.5,20490,final extrac
 skew_tile_inputs_probe,romansh_eq,skew,51e0b09,3.6,0.0,4.4,,0,2909.5,20476,scratch run with the tile-input part of 51e0b09 only (no slew repair): 220 hold buffers on 215 tile inputs; final extraction
 release_1_1,romansh_eq,skew,51e0b09,4.1,0.0,4.4,,0,2909.8,20477,final extraction; tile hold margin on tile inputs only and slew repair on the fixed extraction (1 buffer); 30 clock buffers and 220 tile-input hold buffers; sign-off PASS (setup +4.1 ps SS and hold +0.9 ps FF) but flat timing failed at SS by 3.8 ps from u_tile_2 into u_map_compose.prefix[2]
 release_1_1,romansh_eq,skew,d4ba01c,4.1,0.0,4.4,,0,2912.9,20496,final extraction; 15 ps setup margin for endpoints of paths launched in a tile; 41 clock buffers and 220 tile-input hold buffers; markers 554 to 0; sign-off PASS with --record and with --release (setup +4.1 ps SS and hold +1.0 ps FF); flat timing passed (tiles to top +4.9 ps at SS and top to tiles hold +2.7 ps at FF)
+clean_1_1_a,romansh_eq,route,7058d85,-38.5,-739.1,-15.3,0,0,2796.1,19440,make signoff on a clean clone; tile equal file for file to the stage-by-stage build and signed off; top equal to it up to the tree stage; global route one more iteration (latest group 636.7 ps before balance against 677.1 ps)
+clean_1_1_a,romansh_eq,eco,7058d85,,,,,,,,stopped with GRT-0703 at the first buffer removal of setup repair after 100 clock balance buffers
+eco_skip_removal_probe,romansh_eq,eco,39d9a6d,-36.9,-153.5,4.3,,0,2852.8,19977,scratch run of the ECO stage of 39d9a6d (setup repair without buffer removal) on the routed database of clean_1_1_a; 100 clock balance and 296 hold buffers; 1174 nets routed again; markers to 0

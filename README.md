@@ -16,7 +16,7 @@ power.
 | Release | Commit | What it is | Status |
 |---|---|---|---|
 | 1.0 | a7a832f (build), documents to a937985 | both levels from RTL to GDS | **signed off**: SIGNOFF PASS under the release bars at both levels (record "Release 1.0") |
-| 1.1 | d4ba01c (build) | both levels laid out again from RTL with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), `dec_data` held through a compute reset, the row channel's snap bound and the SRAMs kept on `clk` registers | **signed off**: SIGNOFF PASS under the release bars at both levels (record "Release 1.1"), built stage by stage in one build folder and not rebuilt from a clean clone |
+| 1.1 | d4ba01c (build) | both levels laid out again from RTL with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), `dec_data` held through a compute reset, the row channel's snap bound and the SRAMs kept on `clk` registers | **not signed off**: no `make signoff` from a clean checkout has passed yet (`signoff/pending`); a build made stage by stage in one build folder passed `signoff run` under the release bars at both levels (record "Release 1.1") |
 
 Release 1.0 is rebuilt by `make` at commit a7a832f, where its RTL, bench, model and flow scripts
 stand. Release 1.1 was first made as a functional ECO on the routed top of 1.0 (commit b3e8b54,
@@ -37,22 +37,31 @@ that run are the release's as well.
 
 ### Release 1.1
 
-Release 1.1 is signed off. Its sources are those of this checkout: the histogram hold in the
+Release 1.1 is not signed off. Its sources are those of this checkout: the histogram hold in the
 RTL, model and bench, and `dec_data` and the tiles' state inputs loading only outside a compute
 reset (the bench's `reset_compute` run checks `dec_data` through eight minimum-length resets in
 continuous traffic and fails without the fix). Its flow keeps the row channel under 10 um for any
 tile height (`row_channel` 7.84 um, still 9.609 um with the 70.311 um tile) and hangs the SRAM
 clocks only on registers of `clk`. The tile is release 1.0's, rebuilt unchanged and signed off
-again. `signoff run` gave SIGNOFF PASS for `signoff/eq_tile.toml` (28 passed) and for
+again. On a build made stage by stage, `signoff run` gave SIGNOFF PASS for `signoff/eq_tile.toml` (28 passed) and for
 `signoff/romansh_eq.toml` (31 passed), both under the release bars, the top's on the layout of
 commit d4ba01c after a run with `--record` had renewed its figures in `runs/signoff.csv`.
-`signoff/pending` is empty. Every project check passed on the final netlists and every bad input
-failed its check, and `make handoff handoff-pins handoff-liberty power-results` passed on the
-same build (see "Targets and results" and record "Release 1.1").
+Every project check passed on the final netlists of that build and every bad input failed its
+check, and `make handoff handoff-pins handoff-liberty power-results` passed on it (see "Targets
+and results" and record "Release 1.1").
+
+The requirements sign a design off on one `make signoff` from a clean checkout, and none has
+passed for release 1.1, so `signoff/pending` lists it (`release-1.1:clean-build`). The first
+such run, of commit 7058d85, routed a different top than the stage-by-stage build and then
+stopped in the ECO stage's setup repair (GRT-0703), which commit 39d9a6d mends (record "Release
+1.1", section "Clean build"). Until a clean run passes, release 1.0's hand-off views are the
+signed-off ones. Release 1.1's views from `make handoff` on the stage-by-stage build serve a
+chip's floorplan and first timing: their outline and 538 pin shapes equal release 1.0's, but
+their timing figures are not final.
 
 The layout was built stage by stage in one build folder while the flow was being mended, each
 stage rerun by `make` when its scripts changed, so every database comes from the committed
-scripts of d4ba01c. No clean clone has rebuilt it from RTL. Four flow changes were needed
+scripts of d4ba01c. Four flow changes were needed
 after release 1.0 (record "Release 1.1"):
 
 - The top's global route runs at 15% derating, because at 25% the row channel ran out of
@@ -68,7 +77,8 @@ after release 1.0 (record "Release 1.1"):
 
 ## Targets and results
 
-Every figure is from release 1.1: the top's sign-off of commit d4ba01c (record "Release 1.1",
+Every figure is from release 1.1, which is not signed off yet: the top's sign-off of the
+stage-by-stage build of commit d4ba01c (record "Release 1.1",
 figures also in `runs/signoff.csv`), the tile's sign-off of its rebuilt layout, and the project's
 checks on the final netlists of that build, unless the Run column says otherwise. Figures that
 pass through the SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.

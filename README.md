@@ -267,4 +267,4 @@ CI builds no layout beyond the tile's placement and the top's synthesis. It leav
 simulation of the top, flat timing, the power states and the checks on the final netlists.
 `.ci/run` at 8 threads with an empty HOME on a fresh clone of commit d4ba01c gave 13 passed,
 0 failed in 14 minutes, while other runs shared the machine. Later commits change only
-documents and run records.
+documents, run records and the ECO stage's script, which CI does not run.

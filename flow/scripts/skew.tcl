@@ -55,17 +55,27 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 # Wire delay on the routed paths into these registers is what sizing could not remove.
 # Paths launched in a tile read about 11 ps worse in flat timing than on the tile's view
 # (u_tile_2/cand_out[30] to u_map_compose.prefix[2][10] in run release_1_1: +7.4 ps on the
-# views, -3.2 ps flat), so their endpoints keep a larger margin.
+# views, -3.2 ps flat), so their endpoints keep a larger margin. Paths from the input ports read
+# about 13 ps worse in flat timing than at sign-off, because flat timing takes a tile register,
+# later than the top's, as the ports' reference (adc_valid to g_tile_gate[3].enable_q in the
+# clean build of commit 39d9a6d: +14.1 ps here, +10.9 ps at sign-off, -1.7 ps flat), so theirs
+# keep a larger one still.
 set tile_output_setup_margin 15.0
+set input_port_setup_margin 20.0
 set skewed 0
 # Path objects do not survive a netlist change, so the endpoints are named first.
 set endpoint_margins {}
-foreach path [find_timing_paths -path_delay max -slack_max $tile_output_setup_margin \
+foreach path [find_timing_paths -path_delay max -slack_max $input_port_setup_margin \
     -group_path_count 1000 -endpoint_path_count 1] {
   set margin $eco_setup_margin
-  set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-  if {$start_cell ne "" && [[[sta::sta_to_db_inst $start_cell] getMaster] getName] in $synth_blackboxes} {
-    set margin $tile_output_setup_margin
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    set margin $input_port_setup_margin
+  } else {
+    set start_cell [get_cells -quiet -of_objects $start]
+    if {$start_cell ne "" && [[[sta::sta_to_db_inst $start_cell] getMaster] getName] in $synth_blackboxes} {
+      set margin $tile_output_setup_margin
+    }
   }
   if {[get_property $path slack] < $margin} {
     dict set endpoint_margins [get_full_name [get_property $path endpoint]] $margin

@@ -78,22 +78,22 @@ the same places as release 1.0, compared shape by shape. The two new registers a
 on ``clk`` and join the chains that the flow stitches by location, so the chain lengths in the
 section "Scan" change by a flop or two.
 
-Release 1.1 is not signed off: no ``make signoff`` from a clean checkout has passed for it
-yet. Until one does, release 1.0's hand-off views are the signed-off ones, and the views below
-serve a chip's floorplan and first timing only, since their timing figures are not final. Its
-tile is release 1.0's, rebuilt and signed off again, and the top's layout of commit d4ba01c,
-built stage by stage in one build folder, gave SIGNOFF PASS under the release bars with +4.1 ps
-of setup at SS and +1.0 ps of hold at FF. ``make handoff handoff-pins handoff-liberty`` then built the
-hand-off views of release 1.1 from the final databases of that build. The pin check passed (north
-97, south 338, west 101 pins), and the top's Liberty models lie within 1.9 ps of flat timing at
-SS and 1.1 ps at FF.
+Release 1.1 is not signed off. ``make signoff`` on a clean clone of commit 39d9a6d gave
+SIGNOFF PASS at both levels, with +7.6 ps of setup at SS and +4.7 ps of hold at FF at the top,
+but the project's flat timing missed setup at SS by 1.7 ps on two paths from ``adc_valid``
+(README, section "Release 1.1"). Until a clean run passes, release 1.0's hand-off views are the
+signed-off ones, and the release 1.1 views below serve a chip's floorplan and first timing only.
+Its tile is release 1.0's, rebuilt file for file. ``make handoff handoff-pins handoff-liberty``
+built the hand-off views of release 1.1 from the final databases of that clean build. The pin
+check passed (north 97, south 338, west 101 pins), and the top's Liberty models lie within
+1.7 ps of flat timing at SS and 0.9 ps at FF.
 
 For release 1.1 the chip's clock tree must allow for a mean ``clk`` arrival at the top's port
-registers of 673.1 ps at SS and 415.2 ps at FF, and a mean ``cfg_clk`` arrival of 197.2 and
-113.3 ps (sign-off's port skew check). The section "Clocks" explains their use with release
-1.0's figures, and its model insertion ranges are release 1.0's as well. ``make power-results`` on the
-release 1.1 build gave 193.9 mW at full load, 19.2 mW idle and 150.4 mW at partial load at TT,
-each with 8 mW for the four SRAMs (estimates).
+registers of 659.3 ps at SS and 399.6 ps at FF, and a mean ``cfg_clk`` arrival of 197.9 and
+113.6 ps (sign-off's port skew check on the clean build). The section "Clocks" explains their
+use with release 1.0's figures, and its model insertion ranges are release 1.0's as well.
+``make power-results`` on the clean build gave 193.2 mW at full load, 18.5 mW idle and
+149.6 mW at partial load at TT, each with 8 mW for the four SRAMs (estimates).
 
 Every figure below is from the release 1.0 layout unless it names release 1.1. The ports, their
 budgets and the power grid did not change.

@@ -905,9 +905,9 @@ macros take about 17 um of width and 84 um of height. The rest of the spine, abo
 for the pin access of the macros and the routing that meets in the spine.
 
 The routed design is smaller than that estimate. With ``FFE_TAPS`` at 10, the top of the
-accepted range of 6 to 10, the signed-off tile has 22,166 cells and the routed top 20,496,
-286,488 for the block. These are the tile and top of record "Release 1.1" (both signed off, the
-top at commit d4ba01c), whose tile is that of record "Top, fourth route" and reproduced the
+accepted range of 6 to 10, the signed-off tile has 22,166 cells and the routed top 20,221,
+286,213 for the block. These are the tile and top of the clean build of commit 39d9a6d (record
+"Release 1.1", section "Clean build"), whose tile is that of record "Top, fourth route" and reproduced the
 figures of run B of record "Tile hold budgets". At the floorplan the outline holds the scan-inserted netlist at 62%. The routed
 tile, with its tree and repair buffers, fills 66.1% of the core. A tile has 406 signal pins with
 10 taps, about 1.4 per um of its 281 um edge.
@@ -953,7 +953,7 @@ Budgets
        about 835 ps. After the flops' clock to output and setup, about 750 ps remain
        for logic and wire.
    * - cells
-     - 22,166 a tile and 20,496 at the top as routed, 286,488 for the block
+     - 22,166 a tile and 20,221 at the top as routed, 286,213 for the block
        (section "Sizes"). The requirements' estimate of 26,000 a tile and 14,000 at the
        top, about 326,000 in all, sized the floorplan. ``FFE_TAPS`` was set after the first
        synthesis.

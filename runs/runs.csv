@@ -81,3 +81,8 @@ release_1_1,romansh_eq,skew,d4ba01c,4.1,0.0,4.4,,0,2912.9,20496,final extraction
 clean_1_1_a,romansh_eq,route,7058d85,-38.5,-739.1,-15.3,0,0,2796.1,19440,make signoff on a clean clone; tile equal file for file to the stage-by-stage build and signed off; top equal to it up to the tree stage; global route one more iteration (latest group 636.7 ps before balance against 677.1 ps)
 clean_1_1_a,romansh_eq,eco,7058d85,,,,,,,,stopped with GRT-0703 at the first buffer removal of setup repair after 100 clock balance buffers
 eco_skip_removal_probe,romansh_eq,eco,39d9a6d,-36.9,-153.5,4.3,,0,2852.8,19977,scratch run of the ECO stage of 39d9a6d (setup repair without buffer removal) on the routed database of clean_1_1_a; 100 clock balance and 296 hold buffers; 1174 nets routed again; markers to 0
+clean_1_1_b,romansh_eq,route,39d9a6d,-38.5,-739.1,-15.3,0,0,2796.1,19440,make signoff --record on a clean clone; tile equal file for file to the stage-by-stage build; top equal to clean_1_1_a to the route stage
+clean_1_1_b,romansh_eq,eco,39d9a6d,-36.9,-153.5,4.3,,0,2852.8,19977,setup repair without buffer removal; 100 clock balance and 296 hold buffers; 1174 nets routed again
+clean_1_1_b,romansh_eq,fix,39d9a6d,5.1,0.0,5.1,,0,2858.5,20004,19 slew repeaters; 121 nets routed again
+clean_1_1_b,romansh_eq,skew,39d9a6d,7.6,0.0,4.7,,0,2880.5,20221,final extraction; 38 clock buffers and 156 tile-input hold buffers; sign-off PASS with --record (30 passed) and --release (31 passed): setup +7.6 ps SS and hold +4.7 ps FF; flat timing failed at SS by 1.7 ps (adc_valid to g_tile_gate[3] and [8].enable_q); other project checks passed
+skew_input_ports_probe,romansh_eq,skew,d4f67b9,7.6,0.0,4.7,,0,2881.2,20225,scratch run of the skew stage of d4f67b9 on the fixed database of clean_1_1_b; final extraction; 41 clock buffers (3 more than clean_1_1_b); flat timing func SS passed (top +7.6 ps and tiles to top +7.0 ps)

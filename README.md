@@ -42,27 +42,23 @@ RTL, model and bench, and `dec_data` and the tiles' state inputs loading only ou
 reset (the bench's `reset_compute` run checks `dec_data` through eight minimum-length resets in
 continuous traffic and fails without the fix). Its flow keeps the row channel under 10 um for any
 tile height (`row_channel` 7.84 um, still 9.609 um with the 70.311 um tile) and hangs the SRAM
-clocks only on registers of `clk`. The tile is release 1.0's, rebuilt unchanged and signed off
-again. On a build made stage by stage, `signoff run` gave SIGNOFF PASS for `signoff/eq_tile.toml` (28 passed) and for
-`signoff/romansh_eq.toml` (31 passed), both under the release bars, the top's on the layout of
-commit d4ba01c after a run with `--record` had renewed its figures in `runs/signoff.csv`.
-Every project check passed on the final netlists of that build and every bad input failed its
-check, and `make handoff handoff-pins handoff-liberty power-results` passed on it (see "Targets
-and results" and record "Release 1.1").
+clocks only on registers of `clk`.
 
-The requirements sign a design off on one `make signoff` from a clean checkout, and none has
-passed for release 1.1, so `signoff/pending` lists it (`release-1.1:clean-build`). The first
-such run, of commit 7058d85, routed a different top than the stage-by-stage build and then
-stopped in the ECO stage's setup repair (GRT-0703), which commit 39d9a6d mends (record "Release
-1.1", section "Clean build"). Until a clean run passes, release 1.0's hand-off views are the
-signed-off ones. Release 1.1's views from `make handoff` on the stage-by-stage build serve a
-chip's floorplan and first timing: their outline and 538 pin shapes equal release 1.0's, but
-their timing figures are not final.
+The requirements sign a design off on one `make signoff` from a clean checkout. That run, of
+commit 39d9a6d with `SIGNOFF_OPTIONS=--record`, rebuilt both levels from RTL to GDS in 2 h 13 min
+and gave SIGNOFF PASS for `signoff/eq_tile.toml` (27 passed) and `signoff/romansh_eq.toml` (30
+passed). `signoff run --release` on the same build then passed at both levels (28 and 31
+passed). The tile is release 1.0's, rebuilt file for file. Every project check passed but flat
+timing, which misses setup at SS by 1.7 ps on two paths from the input `adc_valid` to tile gate
+enable registers that sign-off reads at +10.9 and +12.3 ps (record "Release 1.1", section "Clean
+build"). So release 1.1 is not signed off, and `signoff/pending` lists the miss
+(`release-1.1:clean-build`). The skew stage now holds such paths to 20 ps, which a clean run has
+not yet tried. Until one passes, release 1.0's hand-off views are the signed-off ones. Release
+1.1's views from `make handoff` on the clean build (commit 39d9a6d) serve a chip's floorplan and
+first timing: their outline and 538 pin shapes equal release 1.0's, but their timing is not
+final.
 
-The layout was built stage by stage in one build folder while the flow was being mended, each
-stage rerun by `make` when its scripts changed, so every database comes from the committed
-scripts of d4ba01c. Four flow changes were needed
-after release 1.0 (record "Release 1.1"):
+Five flow changes were needed after release 1.0 (record "Release 1.1"):
 
 - The top's global route runs at 15% derating, because at 25% the row channel ran out of
   tracks and the router sent the channel's clock trunk round through the south strip.
@@ -74,13 +70,15 @@ after release 1.0 (record "Release 1.1"):
   extraction, since the fix stage's sizing had rerouted one net to 351 ps.
 - The skew stage holds endpoints of paths launched in a tile to 15 ps of setup on the views,
   since flat timing read those paths about 11 ps worse and failed by 3.8 ps at SS.
+- The ECO stage's setup repair removes no buffer, since on the clean build's routed top the first
+  removal stopped the stage (GRT-0703).
 
 ## Targets and results
 
-Every figure is from release 1.1, which is not signed off yet: the top's sign-off of the
-stage-by-stage build of commit d4ba01c (record "Release 1.1",
-figures also in `runs/signoff.csv`), the tile's sign-off of its rebuilt layout, and the project's
-checks on the final netlists of that build, unless the Run column says otherwise. Figures that
+Every figure is from release 1.1, which is not signed off yet: the `make signoff` run on a
+clean clone of commit 39d9a6d (record "Release 1.1", section "Clean build", figures also in
+`runs/signoff.csv`), its sign-off of both levels and the project's checks on its final netlists,
+unless the Run column says otherwise. Figures that
 pass through the SRAMs rest on the typical-only `fakeram7_256x32` model and are estimates.
 
 | Target | Required | Measured | Run |
@@ -89,37 +87,38 @@ pass through the SRAMs rest on the typical-only `fakeram7_256x32` model and are 
 | Latency, sample input to decision register | at most 13 cycles | 11 | sign-off bench |
 | Tile setup, SS, 5% OCV, 27 ps | WNS >= 0 | +5.0 ps | tile sign-off |
 | Tile hold, every corner and mode | >= 0 | +2.5 ps (FF) | tile sign-off |
-| Top setup, SS | WNS >= 0 | +4.1 ps (TT +115.6 ps) | top sign-off |
-| Top hold, every corner and mode | >= 0 | +1.0 ps (FF, `adc_data[307]` to its sample register) | top sign-off |
-| Flat timing across the hierarchy | met | met in both modes at SS, TT and FF: worst setup +4.0 ps at SS (inside the top, tiles to top +4.9 ps), worst hold +2.5 ps at FF (inside the tiles, the same as the tile alone), top to tiles +2.7 ps at FF | `make flat-timing` |
+| Top setup, SS | WNS >= 0 | +7.6 ps (TT +89.6 ps) | top sign-off |
+| Top hold, every corner and mode | >= 0 | +4.7 ps (FF, `coef[77]` to `coef_taps[5]`) | top sign-off |
+| Flat timing across the hierarchy | met | **missed** at SS in the func mode: setup -1.7 ps on 2 endpoints, `adc_valid` to `g_tile_gate[3].enable_q` and `g_tile_gate[8].enable_q` (sign-off +10.9 and +12.3 ps). Met in the shift mode and at TT and FF: tiles to top +7.0 ps and inside the tiles +9.5 ps at SS, worst hold +2.5 ps at FF (inside the tiles, the same as the tile alone), top to tiles +4.6 ps at FF | `make flat-timing` |
 | Tile utilization at start | 62% | 62.1% of a 70.311 um square | `tile_taps10_place` (commit 4fe4197) |
 | Outlines | 4,944.0 and 82,290.0 um2 at most | 4,943.6 and 82,287.9 um2 | sign-off goals |
-| Cells | about 26,000 a tile and 326,000 in all (estimates of the requirements) | 22,166 a tile, 20,496 at the top, 286,488 in all | sign-off, `make vt-share` |
+| Cells | about 26,000 a tile and 326,000 in all (estimates of the requirements) | 22,166 a tile, 20,221 at the top, 286,213 in all | sign-off, `make vt-share` |
 | Flops behind clock gates | at least 90% | 94.81% of the block's 29,587 flops, counting the tiles' root gates | `make gating-share` |
-| SLVT share | at most 25% of cells | 3.21% of the block's 286,488 cells | `make vt-share` |
+| SLVT share | at most 25% of cells | 3.13% of the block's 286,213 cells | `make vt-share` |
 | IR drop | 0.5% tile, 2.5% top | 0.45% tile, 1.37% top (estimate, 2 mW for each SRAM) | sign-off |
-| Top port skew, clock slew | 45.2 ps, 60 ps at TT | 27.4 ps, 43.6 ps (latency 673.1 ps at SS) | top sign-off |
+| Top port skew, clock slew | 45.2 ps, 60 ps at TT | 18.0 ps, 43.6 ps (latency 659.3 ps at SS) | top sign-off |
 | Slew and capacitance | 320 ps, Liberty | no pin over at either level | sign-off |
 | DRC, LVS | clean | 0 markers beyond the stock rules' (drc on 170 of the top's 850 windows and 36 of the tile's 64), LVS clean | sign-off |
 | Scan chains | every chain shifts end to end | tile 4 chains of 573, top chain 0 of 3,687 and chains 1 to 7 of 3,688 flops on `clk` (through the tiles' chains) and one of 84 on `cfg_clk`, all passing | `make scan-shift` |
-| Idle power | at most 15% of full load | 6.0% of standard-cell power | `make power-states` |
-| Partial-load power | at most 80% of full load | 76.6% of standard-cell power, 77.5% with 2 mW for each SRAM (estimate) | `make power-states` |
-| Power, workload | | tile 8.93 mW, block 145.1 mW at TT (estimate) | sign-off |
+| Idle power | at most 15% of full load | 5.7% of standard-cell power | `make power-states` |
+| Partial-load power | at most 80% of full load | 76.5% of standard-cell power, 77.5% with 2 mW for each SRAM (estimate) | `make power-states` |
+| Power, workload | | tile 8.93 mW, block 144.3 mW at TT (estimate) | sign-off |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | lines 100% at both levels, branches 100% (tile) and 98.8% (top); mutants 100% (tile) and 96.7% (top), control mutants 80% (tile) and 85% (top) | sign-off |
 
 Power of the three states at TT comes from `make power-results` on the final netlists of the
-release 1.1 build, with routed parasitics at both levels and activity from gate-level simulation
-of the bench runs. Its power-state check passed with 948,747 of 950,239 leaf pins annotated. Each
+clean build of release 1.1, with routed parasitics at both levels and activity from gate-level
+simulation of the bench runs. Its power-state check passed with 948,197 of 949,689 leaf pins
+annotated. Each
 SRAM counts 2 mW, so the block totals are estimates. The tile column is the mean of the twelve
 tiles.
 
 | State | Bench run | Internal mW | Switching mW | Leakage mW | Cells mW | SRAMs mW | Block mW | Tile mW |
 |---|---|---|---|---|---|---|---|---|
-| full load | `workload` | 119.22 | 66.24 | 0.469 | 185.93 | 8.0 | 193.93 | 13.736 |
-| idle | `idle` | 8.60 | 1.98 | 0.627 | 11.20 | 8.0 | 19.20 | 0.048 |
-| partial load | `partial` | 91.84 | 50.02 | 0.520 | 142.38 | 8.0 | 150.38 | 10.121 |
+| full load | `workload` | 118.56 | 66.13 | 0.466 | 185.16 | 8.0 | 193.16 | 13.735 |
+| idle | `idle` | 7.99 | 1.90 | 0.623 | 10.51 | 8.0 | 18.51 | 0.048 |
+| partial load | `partial` | 91.19 | 49.91 | 0.517 | 141.62 | 8.0 | 149.62 | 10.120 |
 
-The sign-off command reports 145.1 mW for the block at full load because it counts every tile
+The sign-off command reports 144.3 mW for the block at full load because it counts every tile
 at the 8.93 mW of the tile's sign-off workload, as its note says, where the table above
 simulates the tiles under the block's workload.
 
@@ -150,25 +149,30 @@ simulates the tiles under the block's workload.
   the one that happened.
 - The tile outline (70.311 um) is not a multiple of the M5 pitch and the row height, so the
   mirrored north row sits 33 nm off the site grid to keep its pins on track.
-- Hold margins are thin: +2.5 ps at FF inside the tile and +1.0 ps at the top, at the input
-  `adc_data[307]` (release 1.1). The tile's flow views, which the top's flow and sign-off read,
+- Hold margins are thin: +2.5 ps at FF inside the tile and +4.7 ps at the top, `coef[77]` to
+  `coef_taps[5]` (clean build of commit 39d9a6d). The tile's flow views, which the top's flow and sign-off read,
   are written with an ideal clock edge and without derates, so they read hold at the tile inputs
   up to 12.8 ps better than flat timing at FF (record "View findings"). The skew stage therefore
-  gives every tile input 20 ps of hold on the views (220 hold buffers in release 1.1), and flat
-  timing then reads +2.7 ps from the top to the tiles at FF (`sample[43]` to
-  `u_tile_1/link_out[15]`), against +10.2 ps in release 1.0. The hand-off views of release 1.0
+  gives every tile input 20 ps of hold on the views (156 hold buffers in the clean build), and flat
+  timing then reads +4.6 ps from the top to the tiles at FF, against +10.2 ps in release 1.0. The hand-off views of release 1.0
   are written with the tile gates' clock transition and are at most 9.5 ps optimistic at FF.
   `flow/scripts/views.tcl` keeps the old behaviour, and it would also give a top view too little
   `clk` insertion if one were written there. Release 1.1 was laid out with it unchanged, so the
   tile's flow views and the skew stage's 20 ps margin stand.
-- The top's clock latency is 673.1 ps at SS (release 1.1), because every register group
+- Flat timing and sign-off reference the input ports to different registers. Sign-off's
+  reference is the top's port register nearest the mean `clk` arrival (659.3 ps at SS in the
+  clean build), while flat timing picks from the tiles' registers as well (668.2 ps), so paths from
+  the inputs start about 9 ps later there and read about 13 ps worse. The chip is given the top's
+  figure (integration notes, section "Release 1.1"). Which of the two a chip's clock tree will
+  meet was not settled; the skew stage holds paths from the inputs to 20 ps so that both pass.
+- The top's clock latency is 659.3 ps at SS (clean build of release 1.1), because every register group
   and tile is delayed to the latest of them, and the taps along the row channel, where most of
   the top's wiring runs, come out 40 to 80 ps late on routed parasitics against the tree stage's
   estimate (record "Top, third route").
 - The top closes through three stages after detailed routing (ECO, fix and skew), each with a
   detailed route of the whole die. Setup repair on estimated nets lost up to 26 ps against the
   next extraction in both the ECO and the fix stage, so the last registers are closed with useful
-  skew (41 clock buffers in release 1.1). Endpoints of paths launched in a tile are held to 15 ps
+  skew (38 clock buffers in the clean build of release 1.1). Endpoints of paths launched in a tile are held to 15 ps
   on the views there, because flat timing reads those paths about 11 ps worse, and the stage adds
   hold buffers at the tile inputs for flat timing. The nets that these stages route again have
   default spacing, since the ECO stage drops the tree's non-default rule (see "Release 1.1").
@@ -201,7 +205,7 @@ simulates the tiles under the block's workload.
   channel's clock trunk through the south strip, and at 15% the channel's busiest cut takes
   about 175 of its 200 M4 tracks (record "Release 1.1"). Even so, one trunk net west of the spine
   still runs down over the south row and back, which the clock picture in the integration notes
-  shows near x = 120 to 150 um.
+  shows between x = 187 and 212 um, down to y = 44 um (clean build of commit 39d9a6d).
 - The ECO's procedure file (`flow/scripts/eco_procs.tcl`, run at d214a66) still looks for the
   DRT-1231 pin in the router's error message, which carries only the code, so its retry would
   not work either.

@@ -970,8 +970,8 @@ Budgets
        counted for each SRAM
 
 The heaviest stage is the carry-save sum at stage 6. With 8 taps it was estimated at about
-600 ps at LVT, and at 10 taps the routed tile meets it with the block at 3.21% SLVT (record
-"Release 1.1"). A single stage that also resolved the sum would take 776 to 922 ps
+600 ps at LVT, and at 10 taps the routed tile meets it with the block at 3.13% SLVT (record
+"Release 1.1", clean build). A single stage that also resolved the sum would take 776 to 922 ps
 before OCV with 8 taps, which is why the sum is split over stages 5 to 7.
 The link hops cross one tile and one channel, about 80 um, in one cycle from register
 to register.

@@ -390,7 +390,8 @@ with ``runs/signoff.csv`` as the first run had renewed it, passed at both levels
 
 The project's checks then ran in the same command. Every check before flat timing passed with
 the figures of the stage-by-stage build, apart from the SLVT share (8,959 of 286,213 cells,
-3.13%). Flat timing failed at SS in the func mode, and the command stopped there::
+3.13%). Flat timing failed at SS in the func mode. It ran its other modes and corners, and the
+command then stopped::
 
     romansh_eq func SS: FAIL ... setup -1.7 ps at 2 endpoints
     FAIL flat-timing: romansh_eq func SS: setup -1.7 ps at 2 endpoints
@@ -425,8 +426,10 @@ in all::
     6_final: setup_slow_ps 7.6 hold_fast_ps 4.7 cells 20225 cell_area_um2 2881.2
 
 Flat timing of that scratch layout passed in the func mode at SS, with +7.6 ps inside the top and
-+7.0 ps from the tiles to the top. Its sign-off and flat timing in the other modes and corners
-were run as well, and their results follow in this section's last paragraph.
++7.0 ps from the tiles to the top, and in the func mode at FF, with hold +2.5 ps inside the
+tiles, +4.6 ps from the top to the tiles and +4.7 ps inside the top. ``signoff run`` on it gave
+SIGNOFF PASS (31 passed, setup +7.6 ps at SS, hold +4.7 ps at FF). Flat timing at TT and in the
+shift mode, the other project checks and a clean run were not run on it.
 
 What was not done
 -----------------

@@ -85,4 +85,4 @@ clean_1_1_b,romansh_eq,route,39d9a6d,-38.5,-739.1,-15.3,0,0,2796.1,19440,make si
 clean_1_1_b,romansh_eq,eco,39d9a6d,-36.9,-153.5,4.3,,0,2852.8,19977,setup repair without buffer removal; 100 clock balance and 296 hold buffers; 1174 nets routed again
 clean_1_1_b,romansh_eq,fix,39d9a6d,5.1,0.0,5.1,,0,2858.5,20004,19 slew repeaters; 121 nets routed again
 clean_1_1_b,romansh_eq,skew,39d9a6d,7.6,0.0,4.7,,0,2880.5,20221,final extraction; 38 clock buffers and 156 tile-input hold buffers; sign-off PASS with --record (30 passed) and --release (31 passed): setup +7.6 ps SS and hold +4.7 ps FF; flat timing failed at SS by 1.7 ps (adc_valid to g_tile_gate[3] and [8].enable_q); other project checks passed
-skew_input_ports_probe,romansh_eq,skew,d4f67b9,7.6,0.0,4.7,,0,2881.2,20225,scratch run of the skew stage of d4f67b9 on the fixed database of clean_1_1_b; final extraction; 41 clock buffers (3 more than clean_1_1_b); flat timing func SS passed (top +7.6 ps and tiles to top +7.0 ps)
+skew_input_ports_probe,romansh_eq,skew,d4f67b9,7.6,0.0,4.7,,0,2881.2,20225,scratch run of the skew stage of d4f67b9 on the fixed database of clean_1_1_b; final extraction; 41 clock buffers (3 more than clean_1_1_b); flat timing func SS passed (top +7.6 ps and tiles to top +7.0 ps) and func FF passed (top to tiles hold +4.6 ps); sign-off PASS (31 passed)

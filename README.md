@@ -16,7 +16,7 @@ power.
 | Release | Commit | What it is | Status |
 |---|---|---|---|
 | 1.0 | a7a832f (build), documents to a937985 | both levels from RTL to GDS | **signed off**: SIGNOFF PASS under the release bars at both levels (record "Release 1.0") |
-| 1.1 | d4ba01c (build) | both levels laid out again from RTL with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), `dec_data` held through a compute reset, the row channel's snap bound and the SRAMs kept on `clk` registers | **not signed off**: no `make signoff` from a clean checkout has passed yet (`signoff/pending`); a build made stage by stage in one build folder passed `signoff run` under the release bars at both levels (record "Release 1.1") |
+| 1.1 | 39d9a6d (clean build) | both levels laid out again from RTL with the histogram hold (`CONTROL` bit 3, `ID` version 8'h02), `dec_data` held through a compute reset, the row channel's snap bound and the SRAMs kept on `clk` registers | **not signed off**: `make signoff` on a clean clone gave SIGNOFF PASS at both levels, but the project's flat timing missed setup by 1.7 ps at SS (`signoff/pending`, record "Release 1.1") |
 
 Release 1.0 is rebuilt by `make` at commit a7a832f, where its RTL, bench, model and flow scripts
 stand. Release 1.1 was first made as a functional ECO on the routed top of 1.0 (commit b3e8b54,
@@ -269,6 +269,6 @@ CI builds no layout beyond the tile's placement and the top's synthesis. It leav
 `make signoff` the routing of both levels, every sign-off check that reads a layout
 (equivalence, timing, DRC, LVS, power and drop at both levels), gate simulation, the scan shift
 simulation of the top, flat timing, the power states and the checks on the final netlists.
-`.ci/run` at 8 threads with an empty HOME on a fresh clone of commit d4ba01c gave 13 passed,
-0 failed in 14 minutes, while other runs shared the machine. Later commits change only
-documents, run records and the ECO stage's script, which CI does not run.
+`.ci/run` at 8 threads with an empty HOME on a fresh clone of commit 8954fe5 gave 13 passed,
+0 failed in 13 minutes, while other runs shared the machine. Later commits change only
+documents and run records.

@@ -58,7 +58,8 @@ not yet tried. Until one passes, release 1.0's hand-off views are the signed-off
 first timing: their outline and 538 pin shapes equal release 1.0's, but their timing is not
 final.
 
-Five flow changes were needed after release 1.0 (record "Release 1.1"):
+Six flow changes were made after release 1.0 (record "Release 1.1"), the last of them after the
+clean run:
 
 - The top's global route runs at 15% derating, because at 25% the row channel ran out of
   tracks and the router sent the channel's clock trunk round through the south strip.
@@ -72,6 +73,9 @@ Five flow changes were needed after release 1.0 (record "Release 1.1"):
   since flat timing read those paths about 11 ps worse and failed by 3.8 ps at SS.
 - The ECO stage's setup repair removes no buffer, since on the clean build's routed top the first
   removal stopped the stage (GRT-0703).
+- The skew stage holds endpoints of paths from the input ports to 20 ps of setup on the views,
+  since flat timing read two of them 12.6 ps worse than sign-off. A scratch run of the stage on
+  the clean build then passed sign-off and flat timing in the func mode at SS and FF.
 
 ## Targets and results
 

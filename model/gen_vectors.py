@@ -514,6 +514,35 @@ def run_controller(late):
     expect(results == [status(4, hold=True), swings(level1=2)], "controller: second hold")
     second = [kind for kind, _ in event_sequence(vectors, mark)]
     expect(second.count("step_up") == 5 and second.count("hold") == 1, "controller: second phase")
+
+    # SWING 1: the first violation at a level starts the hold; a pass through manual mode
+    # first clears the running hold and the swing counts
+    restart = [write(eq.ADDRESS_CONTROL, control(auto=1, manual=1)), write(eq.ADDRESS_CONTROL, control(auto=1))]
+    vectors.block(restart + settings(magnitude=2, swing=1, hold=900))
+    vectors.provoke([1])
+    vectors.traffic(40)
+    vectors.drain()
+    results = vectors.block([read(eq.ADDRESS_STATUS), read(eq.ADDRESS_SWINGS)])
+    expect(results == [status(0, hold=True), swings()], "controller: hold at SWING 1")
+
+    # SWING 0: no hold; the 4-bit swing count of level 1 runs to 15 and wraps to 0 on the 16th
+    vectors.block(restart + settings(swing=0, hold=900))
+    mark = len(model.events)
+    vectors.provoke([1] * 15)
+    vectors.drain()
+    results = vectors.block([read(eq.ADDRESS_SWINGS), read(eq.ADDRESS_STATUS)])
+    expect(results == [swings(level1=15), status(0)], "controller: 15 swings at SWING 0")
+    vectors.provoke([1])
+    vectors.traffic(40)
+    vectors.drain()
+    results = vectors.block([read(eq.ADDRESS_STATUS), read(eq.ADDRESS_SWINGS)])
+    expect(results == [status(0), swings()], "controller: swing count did not wrap at SWING 0")
+    vectors.traffic(100)
+    vectors.drain()
+    results = vectors.block([read(eq.ADDRESS_STATUS)])
+    expect(results == [status(4)], "controller: no step after the wrap at SWING 0")
+    third = [kind for kind, _ in event_sequence(vectors, mark)]
+    expect(third.count("step_up") == 16 and "hold" not in third, "controller: SWING 0 phase")
     return vectors
 
 

@@ -36,3 +36,23 @@ bench-run: bench
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; \
 	exit $$failed
+
+# One-line RTL faults that the bench must catch (tests/cases/bench_faults), and a bad input,
+# an edit of one comment, on which that check must fail.
+BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_faults/*.sed))
+
+.PHONY: bench-faults bench-faults-bad
+
+bench-faults:
+	@test -n "$(BENCH_FAULTS)" || { echo "FAIL bench-faults: no fault files"; exit 1; }
+	@failed=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  tests/checks/bench_fault.sh --sed $$fault --build $(BENCH_DIR)/faults/$$(basename $$fault .sed) \
+	    --threads $(THREADS) || failed=1; \
+	done; \
+	exit $$failed
+
+bench-faults-bad:
+	@tests/checks/expect_fail.sh bench-faults-bad "passes run controller" \
+	  tests/checks/bench_fault.sh --sed tests/cases/bench_faults_bad/comment_only.sed \
+	  --build $(BENCH_DIR)/faults_bad/comment_only --threads $(THREADS)

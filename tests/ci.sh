@@ -46,6 +46,7 @@ step top-early signoff_step build/ci/romansh_eq.early signoff/romansh_eq.toml --
 step floorplan-targets make -s check-targets-tile
 step scan-shift make -s scan-shift-tile SCAN_TILE_NETLIST=build/eq_tile/4_place.v
 step checks-bad make -s checks-bad SCAN_TILE_NETLIST=build/eq_tile/4_place.v
+step bench-faults make -s bench-faults THREADS="$THREADS"
 step reset-xcheck make -s reset-xcheck
 step tile-gate-release make -s tile-gate-release
 

@@ -10,12 +10,12 @@ CHECK_TOP_NETLIST ?= build/romansh_eq/4_place.v
 .PHONY: check-targets check-targets-tile check-targets-bad
 .PHONY: gating-share gating-share-bad vt-share vt-share-bad
 
-checks: reset-xcheck tile-gate-release check-targets gating-share vt-share scan-shift flat-timing power-states
+checks: bench-faults reset-xcheck tile-gate-release check-targets gating-share vt-share scan-shift flat-timing power-states
 
 # Each bad-input target passes only when its check fails on the input kept in tests/cases.
 # The first set needs only the placed tile, which CI builds. The second needs both levels'
 # final netlists and parasitics.
-checks-bad: reset-xcheck-bad tile-gate-release-bad check-targets-bad gating-share-bad vt-share-bad scan-shift-bad
+checks-bad: bench-faults-bad reset-xcheck-bad tile-gate-release-bad check-targets-bad gating-share-bad vt-share-bad scan-shift-bad
 checks-bad-final: flat-timing-bad power-states-bad
 
 # four-state reset

@@ -228,8 +228,8 @@ simulates the tiles under the block's workload.
 | `rtl/` | SystemVerilog, one module per file, package `eq_pkg` |
 | `tb/` | self-checking testbench and the SRAM's behavioural model |
 | `model/` | cycle-exact reference model and the vector generator |
-| `tests/cases/` | vectors and the bad inputs of the project's checks |
-| `tests/checks/` | project checks: four-state reset simulation, tile gate release, floorplan and scan targets, gating and Vt shares, scan shift simulation, flat timing, power states |
+| `tests/cases/` | vectors, one-line RTL faults that the bench must catch, and the bad inputs of the project's checks |
+| `tests/checks/` | project checks: bench faults, four-state reset simulation, tile gate release, floorplan and scan targets, gating and Vt shares, scan shift simulation, flat timing, power states |
 | `constraints/` | SDC per level: the flow's, and `func` and `shift` for sign-off |
 | `flow/` | Yosys and OpenROAD stage scripts and each level's settings |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
@@ -250,8 +250,9 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement and its early check, top synthesis and its early check, the tile's floorplan and scan targets, the scan shift simulation of the placed tile, the bad inputs of the project's checks that need only the placed tile, the four-state reset simulation and the tile gate release check |
+| `bash .ci/run` | the test command: model checks, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile flow through placement and its early check, top synthesis and its early check, the tile's floorplan and scan targets, the scan shift simulation of the placed tile, the bench fault check, the bad inputs of the project's checks that need only the placed tile, the four-state reset simulation and the tile gate release check |
 | `make bench bench-run` | build the bench and run its twelve runs on the RTL |
+| `make bench-faults` | build the bench from RTL with each one-line fault in `tests/cases/bench_faults/` and pass only when the runs that the fault names fail; `make bench-faults-bad` shows it failing on an edit of one comment |
 | `make model-check` | model self-checks and byte-identical regeneration of the vectors |
 | `make eq_tile-place` | tile from RTL to the placed database in `build/eq_tile/` |
 | `make signoff` | both levels to GDS and the `signoff` command at each level, then the project's checks and their bad inputs on the final netlists |

@@ -274,6 +274,5 @@ CI builds no layout beyond the tile's placement and the top's synthesis. It leav
 `make signoff` the routing of both levels, every sign-off check that reads a layout
 (equivalence, timing, DRC, LVS, power and drop at both levels), gate simulation, the scan shift
 simulation of the top, flat timing, the power states and the checks on the final netlists.
-`.ci/run` at 8 threads with an empty HOME on a fresh clone of commit 8954fe5 gave 13 passed,
-0 failed in 13 minutes, while other runs shared the machine. Later commits change only
-documents and run records.
+`.ci/run` at 8 threads with an empty HOME on a fresh clone of commit 5ebc90e gave 14 passed,
+0 failed in 19 minutes. Later commits change only documents.
